@@ -52,9 +52,10 @@ assign bin_age = write_bin - input_bin;
 assign bin_open = bin_age < 3'd4;
 
 // Offer the word to its bin or drop it
-// On a clear the merge counts the word in the input register itself.
+// On a clear the merge counts the word in the input register itself, and it
+// masks the drop there too, so that the clear never travels back to the merge.
 assign accepted = input_valid & ~clear & ~flush & bin_open;
-assign dropped = input_valid & ~clear & (flush | ~bin_open);
+assign dropped = input_valid & (flush | ~bin_open);
 
 // Write the first 64 words offered to a bin
 assign bin_reopens = write_boundary & (input_bin == write_bin);

@@ -139,6 +139,7 @@ wire quadrant_last;
 wire words_last;
 wire trailer_sent;
 wire [7:0] words_taken;
+wire [3:0] late_dropped;
 wire [2:0] late_next;
 wire [2:0] arriving;
 wire closing_next;
@@ -429,7 +430,9 @@ end
 // it are taken off in the trailer's base instead. Increments are summed one cycle
 // ahead, so each update of the count is a single adder.
 assign trailer_sent = trailer_add | (advance & source[5]);
-assign late_next = {2'b00, dropped[0]} + {2'b00, dropped[1]} + {2'b00, dropped[2]} + {2'b00, dropped[3]};
+assign late_dropped = dropped & {4{~reload}};
+assign late_next = {2'b00, late_dropped[0]} + {2'b00, late_dropped[1]} + {2'b00, late_dropped[2]}
+                 + {2'b00, late_dropped[3]};
 assign closing_next = (fine == 8'd254) & ~timebase_load;
 assign closing_moved = closing_next ? closing_total : 13'd0;
 
