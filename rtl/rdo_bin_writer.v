@@ -27,6 +27,7 @@ wire [87:0] bin_count;
 wire [2:0] bin_age;
 wire bin_reopens;
 wire bin_open;
+wire offered;
 wire accepted;
 wire [10:0] selected_count;
 wire [10:0] closing_bin_count;
@@ -54,7 +55,9 @@ assign bin_open = bin_age < 3'd4;
 // Offer the word to its bin or drop it
 // On a clear the merge counts the word in the input register itself, and it
 // masks the drop there too, so that the clear never travels back to the merge.
-assign accepted = input_valid & ~clear & ~flush & bin_open;
+// The counts take the clear last, as it arrives late from the far end of the chain.
+assign offered = input_valid & ~flush & bin_open;
+assign accepted = offered & ~clear;
 assign dropped = input_valid & (flush | ~bin_open);
 
 // Write the first 64 words offered to a bin
@@ -70,7 +73,7 @@ genvar bin;
 generate
     for (bin = 0; bin < 8; bin = bin + 1) begin : g_bin
         reg [10:0] count;
-        wire hit_this_bin = accepted & (input_bin == bin);
+        wire hit_this_bin = offered & (input_bin == bin);
         wire reopen = write_boundary & (write_bin == bin);
 
         always @(posedge clk or negedge rst_n) begin

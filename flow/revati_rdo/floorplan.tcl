@@ -12,6 +12,11 @@ read_corners
 read_verilog $::env(BUILD_DIR)/1_synth.v
 link_design $::env(DESIGN)
 
+# Remove the buffers that synthesis put in
+# Their trees ignore where the loads lie, so each would run across the die.
+# Repair builds them again after placement.
+remove_buffers
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
