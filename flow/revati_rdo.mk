@@ -60,19 +60,32 @@ export SCAN_CHAINS = clk 4 32 ring_clk 1 36
 # The partitions' clock pins take the macro tree, which leads them by the
 # partitions' own insertion delay. The SRAM clock pins are set aside and hung
 # on the register tree, so that they see the clock with the top's registers.
+# The tree script then reworks the tree for slew and skew.
 export CTS_LEVEL_TCL = flow/revati_rdo_clock_tree.tcl
 export CTS_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_16
 export CTS_BUFFERS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+# Limit the clock slew at the slow corner on placement wires to the SDC's
+# 0.5 ns less a margin, and at the registers' clock pins to about 0.21 ns,
+# which is sign-off's 150 ps at the typical corner
+export CTS_MAX_SLEW = 0.45
+export CTS_MAX_REGISTER_SLEW = 0.21
+# Distance in um beyond which a register moves to a nearer leaf buffer
+export CTS_LEAF_REACH = 100
+# The partitions' own trees spread their flip-flops over about 0.44 ns, so a
+# tighter window for the top's sinks only adds buffers and insertion delay
+export CTS_SKEW_WINDOW = 0.25
 export HOLD_MARGIN = 0.1
 export HOLD_MAX_BUFFER_PCT = 10
 CTS_SETTINGS = SIGNAL_LAYERS CLOCK_LAYERS CTS_ROOT_BUFFER CTS_BUFFERS CTS_GATE_BUFFER \
-  CTS_GATE_CLUSTER_SIZE CTS_GATE_CLUSTER_DIAMETER CTS_DELAY_BUFFER CTS_SKEW_WINDOW CLOCK_PORT TIE_CELL \
+  CTS_GATE_CLUSTER_SIZE CTS_GATE_CLUSTER_DIAMETER CTS_DELAY_BUFFER CTS_SKEW_BUFFER CTS_SKEW_WINDOW \
+  CTS_MAX_SLEW CTS_MAX_REGISTER_SLEW CTS_LEAF_REACH CLOCK_PORT TIE_CELL \
   REPAIR_MARGIN_PCT \
   SETUP_MARGIN HOLD_MARGIN HOLD_MAX_BUFFER_PCT SIGNAL_WIRE_LAYERS CLOCK_WIRE_LAYERS
 
-# Routing: the partition's track margins on met1 to met4, none on met5
-# met5 at 0.15 added 19,000 overflows over the first placement (runs/r07).
-export ROUTING_LAYER_ADJUSTMENTS = met1 0.45 met2 0.35 met3 0.1 met4 0.1 met5 0
+# Routing: smaller track margins than the partition's 0.45 and 0.35 on met1
+# and met2, since the top's cells fill about a third of its rows and need
+# less room for pin access, and none on met5 (runs/r07 and r09)
+export ROUTING_LAYER_ADJUSTMENTS = met1 0.3 met2 0.25 met3 0.1 met4 0.1 met5 0
 export ANTENNA_RATIO_MARGIN = 30
 export DETAIL_ROUTE_ITERATIONS = 64
 export ANTENNA_ROUTE_ROUNDS = 3

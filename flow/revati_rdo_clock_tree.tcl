@@ -1,5 +1,6 @@
 # Top-level clock sinks
 source flow/revati_rdo/regions.tcl
+source scripts/fanout_tree.tcl
 
 # Take the SRAM clock pins off the clock net before the tree is built
 # The tree builder puts the SRAMs on its macro tree with the partitions, whose
@@ -38,20 +39,375 @@ proc register_clock_pins { clock_name } {
 
 # Drive a clock pin alone from a new buffer placed on it
 proc clock_buffer_at { iterm input master name } {
-  set block [ord::get_db_block]
   lassign [$iterm getAvgXY] found x y
-  set buffer [odb::dbInst_create $block $master ${name}_buffer]
-  $buffer setLocation [expr { $x - [$master getWidth] / 2 }] [expr { $y - [$master getHeight] / 2 }]
+  return [add_clock_buffer $input [list $iterm] $master $x $y $name]
+}
+
+# Give the boxes of the partitions and SRAMs
+proc macro_boxes { } {
+  global partition_master sram_master
+  if { ![info exists ::macro_boxes] } {
+    set ::macro_boxes {}
+    foreach inst [concat [instances_of_master $partition_master] [instances_of_master $sram_master]] {
+      set box [$inst getBBox]
+      lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $::macro_boxes
+}
+
+# Place a buffer centred on a point, moved off any partition or SRAM to its
+# nearest edge, where the legalizer finds rows
+proc place_buffer { buffer x y } {
+  set block [ord::get_db_block]
+  set margin [expr { 2 * [$block getDbUnitsPerMicron] }]
+  set master [$buffer getMaster]
+  set half_width [expr { [$master getWidth] / 2 + $margin }]
+  set half_height [expr { [$master getHeight] / 2 + $margin }]
+  foreach box [macro_boxes] {
+    lassign $box left bottom right top
+    if { $x <= $left - $half_width || $x >= $right + $half_width
+         || $y <= $bottom - $half_height || $y >= $top + $half_height } {
+      continue
+    }
+    set moves [list [list [expr { $x - $left + $half_width }] x [expr { $left - $half_width }]] \
+      [list [expr { $right + $half_width - $x }] x [expr { $right + $half_width }]] \
+      [list [expr { $y - $bottom + $half_height }] y [expr { $bottom - $half_height }]] \
+      [list [expr { $top + $half_height - $y }] y [expr { $top + $half_height }]]]
+    lassign [lindex [lsort -real -index 0 $moves] 0] distance axis value
+    if { $axis eq "x" } {
+      set x $value
+    } else {
+      set y $value
+    }
+  }
+  $buffer setLocation [expr { round($x - [$master getWidth] / 2) }] \
+    [expr { round($y - [$master getHeight] / 2) }]
   $buffer setPlacementStatus PLACED
+}
+
+# Estimate the wires again and update the timing
+# After buffers move, the timer keeps some of the old delays until a full
+# update.
+proc update_clock_estimates { } {
+  estimate_parasitics -placement
+  sta::find_timing -full_update
+}
+
+proc is_clock_buffer { inst } {
+  set masters [concat $::env(CTS_ROOT_BUFFER) $::env(CTS_BUFFERS) $::env(CTS_DELAY_BUFFER) \
+    $::env(CTS_SKEW_BUFFER)]
+  return [expr { [lsearch -exact $masters [[$inst getMaster] getName]] >= 0 }]
+}
+
+# Give the middle of the box around located pins
+proc pins_centre { pins } {
+  set xs [lmap pin $pins { lindex $pin 1 }]
+  set ys [lmap pin $pins { lindex $pin 2 }]
+  return [list [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 }] \
+    [expr { ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 }]]
+}
+
+# Give every net of the clock trees below the given ports, down through the
+# clock buffers, as depth and net, the deepest first
+proc clock_tree_nets { ports } {
+  set block [ord::get_db_block]
+  set found {}
+  foreach port $ports {
+    set level [list [[$block findBTerm $port] getNet]]
+    set depth 0
+    while { [llength $level] } {
+      set next {}
+      foreach net $level {
+        lappend found [list $depth $net]
+        foreach load [net_loads $net] {
+          set inst [[lindex $load 0] getInst]
+          if { [is_clock_buffer $inst] && [[$inst findITerm X] getNet] ne "NULL" } {
+            lappend next [[$inst findITerm X] getNet]
+          }
+        }
+      }
+      set level $next
+      incr depth
+    }
+  }
+  return [lsort -integer -decreasing -index 0 $found]
+}
+
+proc clock_ports { } {
+  set ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend ports [get_full_name $source]
+    }
+  }
+  return $ports
+}
+
+# Give a new clock buffer on a net, placed at a point, that takes over some
+# of the net's loads
+proc add_clock_buffer { net iterms master x y name } {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master ${name}_buffer]
+  place_buffer $buffer $x $y
   set output [odb::dbNet_create $block $name]
   $output setSigType CLOCK
-  if { [$iterm getNet] ne "NULL" } {
-    $iterm disconnect
-  }
-  [$buffer findITerm A] connect $input
+  [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $output
-  $iterm connect $output
+  foreach iterm $iterms {
+    if { [$iterm getNet] ne "NULL" } {
+      $iterm disconnect
+    }
+    $iterm connect $output
+  }
   return $buffer
+}
+
+# Take a buffer out again, its loads back on its input net
+proc remove_clock_buffer { buffer } {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm X] getNet]
+  foreach load [net_loads $output] {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
+# Move each register that lies far from its leaf buffer to the nearest leaf
+# buffer of its clock, where that is under half as far
+# The tree builder's clusters keep a few registers hundreds of microns from
+# their buffer.
+proc move_far_registers { clock_name } {
+  set block [ord::get_db_block]
+  set reach [expr { $::env(CTS_LEAF_REACH) * [$block getDbUnitsPerMicron] }]
+  set iterms [lmap pin [register_clock_pins $clock_name] { sta::sta_to_db_pin $pin }]
+  set leaves {}
+  foreach iterm $iterms {
+    set driver [[$iterm getNet] getFirstOutput]
+    if { $driver ne "NULL" && [is_clock_buffer [$driver getInst]] } {
+      dict set leaves [$driver getNet] [lrange [$driver getAvgXY] 1 2]
+    }
+  }
+  set moved 0
+  foreach iterm $iterms {
+    set net [$iterm getNet]
+    if { ![dict exists $leaves $net] } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lassign [dict get $leaves $net] leaf_x leaf_y
+    set distance [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
+    if { $distance <= $reach } {
+      continue
+    }
+    set best $net
+    set best_distance $distance
+    dict for {leaf location} $leaves {
+      lassign $location leaf_x leaf_y
+      set other [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
+      if { $other < $best_distance } {
+        set best $leaf
+        set best_distance $other
+      }
+    }
+    if { $best_distance < $distance / 2 } {
+      $iterm disconnect
+      $iterm connect $best
+      incr moved
+    }
+  }
+  puts "clock_tree: $moved registers on $clock_name moved to a nearer leaf buffer"
+}
+
+# Move each tree buffer that drives two or more clock buffers to the middle
+# of them, from the leaves up
+# The tree builder spreads its branch points evenly over the sinks' box, but
+# the top's sinks lie in strips above and below the SRAMs, so some branches
+# ran a millimetre to their leaf buffers.
+proc place_tree_buffers { } {
+  set moved 0
+  foreach entry [clock_tree_nets [clock_ports]] {
+    lassign $entry depth net
+    set driver [$net getFirstOutput]
+    set loads [net_loads $net]
+    if { $driver eq "NULL" || [llength $loads] < 2 } {
+      continue
+    }
+    if { [lsearch [lmap load $loads { is_clock_buffer [[lindex $load 0] getInst] }] 0] >= 0 } {
+      continue
+    }
+    place_buffer [$driver getInst] {*}[pins_centre $loads]
+    incr moved
+  }
+  puts "clock_tree: $moved tree buffers moved amid their loads"
+}
+
+# Give the point half way along the route from one location to another,
+# with the bend that keeps the point off the macros
+proc route_middle { from_x from_y to_x to_y } {
+  set dx [expr { $to_x - $from_x }]
+  set dy [expr { $to_y - $from_y }]
+  set half [expr { (abs($dx) + abs($dy)) / 2 }]
+  set x_first [expr { min($half, abs($dx)) }]
+  set y_first [expr { min($half, abs($dy)) }]
+  set points [list \
+    [list [expr { $from_x + ($dx < 0 ? -$x_first : $x_first) }] \
+      [expr { $from_y + ($dy < 0 ? $x_first - $half : $half - $x_first) }]] \
+    [list [expr { $from_x + ($dx < 0 ? $y_first - $half : $half - $y_first) }] \
+      [expr { $from_y + ($dy < 0 ? -$y_first : $y_first) }]]]
+  foreach point $points {
+    lassign $point x y
+    set clear 1
+    foreach box [macro_boxes] {
+      lassign $box left bottom right top
+      if { $x > $left && $x < $right && $y > $bottom && $y < $top } {
+        set clear 0
+      }
+    }
+    if { $clear } {
+      return $point
+    }
+  }
+  return [lindex $points 0]
+}
+
+# Repair the clock nets whose estimated slew is over the limit, the deepest
+# first: a buffer at a clock port, a repeater half way to loads that lie
+# together far from their driver, or else a clone of the driver for half of
+# the loads
+proc repair_clock_slews { } {
+  set strongest [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) end]]
+  set index 0
+  for { set round 0 } { $round < 6 } { incr round } {
+    update_clock_estimates
+
+    # Find the slow nets, with the registers' own limit where they are loads
+    set slow {}
+    foreach entry [clock_tree_nets [clock_ports]] {
+      lassign $entry depth net
+      set limit $::env(CTS_MAX_SLEW)
+      set worst 0
+      foreach load [net_loads $net] {
+        set iterm [lindex $load 0]
+        set inst [$iterm getInst]
+        if { [[$inst getMaster] getType] eq "CORE" && ![is_clock_buffer $inst] } {
+          set limit $::env(CTS_MAX_REGISTER_SLEW)
+        }
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        set worst [expr { max($worst, [get_property $pin slew_max]) }]
+      }
+      if { $worst > $limit } {
+        lappend slow $net
+      }
+    }
+    if { ![llength $slow] } {
+      break
+    }
+
+    foreach net $slow {
+      set loads [net_loads $net]
+      set iterms [lmap load $loads { lindex $load 0 }]
+      set driver [$net getFirstOutput]
+      lassign [pins_centre $loads] x y
+      if { $driver eq "NULL" } {
+        # Buffer the port
+        set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+        add_clock_buffer $net $iterms $strongest [expr { ([$box xMin] + [$box xMax]) / 2 }] \
+          [expr { ([$box yMin] + [$box yMax]) / 2 }] clock_repair_$index
+        puts "clock_tree: [$net getName] buffered at its port"
+        incr index
+        continue
+      }
+      lassign [$driver getAvgXY] found driver_x driver_y
+      set xs [lmap load $loads { lindex $load 1 }]
+      set ys [lmap load $loads { lindex $load 2 }]
+      set span [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+      if { abs($x - $driver_x) + abs($y - $driver_y) > $span } {
+        # Add a repeater half way
+        add_clock_buffer $net $iterms $strongest {*}[route_middle $driver_x $driver_y $x $y] \
+          clock_repair_$index
+        puts "clock_tree: [$net getName] given a repeater half way to its [llength $loads] loads"
+      } else {
+        # Copy the driver for half of the loads
+        set inst [$driver getInst]
+        set half [lmap load [lindex [split_by_location $loads [expr { [llength $loads] - 1 }]] 1] {
+          lindex $load 0
+        }]
+        add_clock_buffer [[$inst findITerm A] getNet] $half [$inst getMaster] $driver_x $driver_y \
+          clock_repair_$index
+        puts "clock_tree: [$net getName] split, [llength $half] of [llength $loads] loads on a copy of [$inst getName]"
+      }
+      incr index
+    }
+  }
+  if { [llength $slow] } {
+    puts "clock_tree: [llength $slow] clock nets still over their slew limit"
+  }
+}
+
+# Delay the branches of the main clock's tree whose sinks see the clock
+# early, each by a buffer ahead of the highest buffer whose sinks are all
+# early, until every sink lies within the window of the latest
+# The tree's branches run to strips of different length, which left the
+# top's registers 0.5 ns apart.
+proc balance_register_tree { } {
+  global partition_master
+  set master [[ord::get_db] findMaster $::env(CTS_SKEW_BUFFER)]
+  set added 0
+  for { set round 0 } { $round < 3 } { incr round } {
+    update_clock_estimates
+
+    # Find the latest sink below each net, the partitions left out
+    set latest {}
+    foreach entry [clock_tree_nets $::env(CLOCK_PORT)] {
+      lassign $entry depth net
+      set arrivals {}
+      foreach load [net_loads $net] {
+        set iterm [lindex $load 0]
+        set inst [$iterm getInst]
+        set output [$inst findITerm X]
+        if { [is_clock_buffer $inst] } {
+          if { [dict exists $latest [$output getNet]] } {
+            lappend arrivals [dict get $latest [$output getNet]]
+          }
+        } elseif { [[$inst getMaster] getName] ne $partition_master } {
+          lappend arrivals [clock_arrival [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+      }
+      if { [llength $arrivals] } {
+        dict set latest $net [tcl::mathfunc::max {*}$arrivals]
+      }
+    }
+    set bound [expr { [tcl::mathfunc::max {*}[dict values $latest]] - $::env(CTS_SKEW_WINDOW) }]
+
+    # Delay the early branches whose parents are not early
+    set early {}
+    dict for {net arrival} $latest {
+      set driver [$net getFirstOutput]
+      if { $arrival >= $bound || $driver eq "NULL" } {
+        continue
+      }
+      set parent [[[$driver getInst] findITerm A] getNet]
+      if { [dict exists $latest $parent] && [dict get $latest $parent] < $bound } {
+        continue
+      }
+      lappend early [$driver getInst]
+    }
+    if { ![llength $early] } {
+      break
+    }
+    foreach inst $early {
+      set input [$inst findITerm A]
+      lassign [$input getAvgXY] found x y
+      add_clock_buffer [$input getNet] [list $input] $master $x $y clock_skew_$added
+      incr added
+    }
+  }
+  puts "clock_tree: $added buffers delay early branches of the register tree"
 }
 
 # Hang each set-aside pin on a buffer of its own beside it, fed from the input
@@ -60,6 +416,11 @@ proc clock_buffer_at { iterm input master name } {
 proc attach_clock_sinks { } {
   global set_aside_pins
   set block [ord::get_db_block]
+
+  # Gather stray registers
+  foreach clock [all_clocks] {
+    move_far_registers [get_name $clock]
+  }
 
   # Find the leaf buffers that drive the top's registers on clk
   set leaves {}
@@ -98,9 +459,13 @@ proc attach_clock_sinks { } {
     incr index
   }
 
+  # Rework the tree for slew and skew
   centre_partition_buffers
-  match_partition_pins
-  centre_register_tree
+  place_tree_buffers
+  buffer_partition_pins
+  repair_clock_slews
+  balance_register_tree
+  centre_clock_trees
 }
 
 # Move each buffer that drives partition clock pins to the middle of them,
@@ -169,109 +534,81 @@ proc top_sink_arrivals { } {
   return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
 
-# Delay the partition clock pins that the macro tree reaches early
-# The tree drives an inner and an outer partition from one buffer, so the
-# inner one sees the clock about 0.2 ns sooner. Each early pin gets a buffer
-# of its own beside it, of the size that brings it nearest the latest pin.
-proc match_partition_pins { } {
+# Drive each partition clock pin from a buffer of its own beside it
+# The pin takes the partition's whole clock input, 0.11 pF, and the
+# partition's view counts its insertion delay from a sharp edge there.
+proc buffer_partition_pins { } {
   global partition_master
-  set block [ord::get_db_block]
-  estimate_parasitics -placement
-  set arrivals {}
-  foreach inst [instances_of_master $partition_master] {
-    dict set arrivals [$inst getName] [clock_arrival [$inst getName]/$::env(CLOCK_PORT)]
-  }
-  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) end]]
   set index 0
-  dict for {name arrival} $arrivals {
-    set gap [expr { $latest - $arrival }]
-    if { $gap < $::env(CTS_SKEW_WINDOW) } {
-      continue
-    }
-    set iterm [[$block findInst $name] findITerm $::env(CLOCK_PORT)]
-    set input [$iterm getNet]
-    set buffer [clock_buffer_at $iterm $input [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 0]] \
-      partition_clock_$index]
-    set best_master ""
-    foreach master_name $::env(CTS_BUFFERS) {
-      $buffer swapMaster [[ord::get_db] findMaster $master_name]
-      estimate_parasitics -placement
-      set error [expr { abs($latest - [clock_arrival $name/$::env(CLOCK_PORT)]) }]
-      if { $best_master eq "" || $error < $best_error } {
-        set best_master $master_name
-        set best_error $error
-      }
-    }
-
-    # Keep the buffer only where it brings the pin nearer the latest
-    if { $best_error < $gap } {
-      $buffer swapMaster [[ord::get_db] findMaster $best_master]
-      puts [format "clock_tree: %s/%s delayed by a %s, %.3f ns from the latest pin (was %.3f)" \
-        $name $::env(CLOCK_PORT) $best_master $best_error $gap]
-      incr index
-    } else {
-      puts [format "clock_tree: %s/%s left as it is, %.3f ns early, a buffer made it %.3f ns off" \
-        $name $::env(CLOCK_PORT) $gap $best_error]
-      set output [$buffer findITerm X]
-      set net [$output getNet]
-      $iterm disconnect
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $net
-      $iterm connect $input
-    }
+  foreach inst [instances_of_master $partition_master] {
+    set iterm [$inst findITerm $::env(CLOCK_PORT)]
+    clock_buffer_at $iterm [$iterm getNet] $master partition_clock_$index
+    incr index
   }
-  estimate_parasitics -placement
+  puts "clock_tree: $index partition clock pins on buffers of their own"
 }
 
-# Delay the register tree, SRAMs included, until the top's sinks are centred
-# on the partitions' flip-flops, with delay buffers at its root
-# The tree builder balances the register tree against the partitions' pins
-# with their views' latest insertion delay, which leaves the top's sinks early.
-proc centre_register_tree { } {
+# Delay the register tree, SRAMs included, or the partitions' tree, with
+# delay buffers at its root, until the top's sinks are centred on the
+# partitions' flip-flops
+# The tree builder leaves the top's sinks early, and balancing the register
+# tree can leave them late.
+proc centre_clock_trees { } {
+  global partition_master
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)]
+
+  # Find the roots' inputs, the partitions' on the port's net
   set root [[$block findNet "$::env(CLOCK_PORT)_regs"] getFirstOutput]
   if { $root eq "NULL" } {
     utl::error FLW 62 "No root buffer on the register tree of $::env(CLOCK_PORT)"
   }
-  set root [$root getInst]
+  set roots(register) [list [[$root getInst] findITerm A]]
+  set roots(partition) {}
+  foreach inst [instances_of_master $partition_master] {
+    set iterm [$inst findITerm $::env(CLOCK_PORT)]
+    while { [[$iterm getNet] getFirstOutput] ne "NULL" } {
+      set iterm [[[[$iterm getNet] getFirstOutput] getInst] findITerm A]
+    }
+    if { [lsearch -exact $roots(partition) $iterm] < 0 } {
+      lappend roots(partition) $iterm
+    }
+  }
+
+  update_clock_estimates
   for { set index 0 } { $index < 4 } { incr index } {
     lassign [partition_flop_arrivals] partition_early partition_late
     lassign [top_sink_arrivals] top_early top_late
     set spread [expr { max($partition_late, $top_late) - min($partition_early, $top_early) }]
     set offset [expr { ($partition_early + $partition_late - $top_early - $top_late) / 2 }]
-    if { $offset <= 0 } {
-      break
-    }
-    set input [$root findITerm A]
-    set buffer [clock_buffer_at $input [$input getNet] $master register_tree_delay_$index]
-    estimate_parasitics -placement
-    lassign [top_sink_arrivals] new_early new_late
-    set new_spread [expr { max($partition_late, $new_late) - min($partition_early, $new_early) }]
+    set side [expr { $offset > 0 ? "register" : "partition" }]
+    set inputs $roots($side)
+    lassign [[lindex $inputs 0] getAvgXY] found x y
+    set buffer [add_clock_buffer [[lindex $inputs 0] getNet] $inputs $master $x $y ${side}_tree_delay_$index]
+    update_clock_estimates
+    lassign [partition_flop_arrivals] partition_early partition_late
+    lassign [top_sink_arrivals] top_early top_late
+    set new_spread [expr { max($partition_late, $top_late) - min($partition_early, $top_early) }]
     if { $new_spread >= $spread } {
-      puts [format "clock_tree: register tree left as it is, a %s more made the spread %.3f ns (was %.3f)" \
-        $::env(CTS_DELAY_BUFFER) $new_spread $spread]
-      set net [[$buffer findITerm X] getNet]
-      set feed [[$buffer findITerm A] getNet]
-      $input disconnect
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $net
-      $input connect $feed
-      estimate_parasitics -placement
+      puts [format "clock_tree: %s tree left as it is, a %s more made the spread %.3f ns (was %.3f)" \
+        $side $::env(CTS_DELAY_BUFFER) $new_spread $spread]
+      remove_clock_buffer $buffer
+      update_clock_estimates
       break
     }
-    puts [format "clock_tree: register tree delayed by a %s, spread %.3f ns (was %.3f)" \
-      $::env(CTS_DELAY_BUFFER) $new_spread $spread]
-    set root $buffer
+    puts [format "clock_tree: %s tree delayed by a %s, spread %.3f ns (was %.3f)" \
+      $side $::env(CTS_DELAY_BUFFER) $new_spread $spread]
+    set roots($side) [list [$buffer findITerm A]]
   }
 }
 
-# Report the clock arrival at the slow corner at each kind of sink
+# Report the clock arrival and slew at the slow corner at each kind of sink
 # A partition's flip-flops see the clock later than its pin by the insertion
 # delay that its timing view gives.
 proc report_clock_sinks { file_name } {
   global partition_master sram_master
-  estimate_parasitics -placement
+  update_clock_estimates
   set channel [open $file_name w]
   puts $channel [format "%-34s %8s %8s %8s %6s" sink min_ns mean_ns max_ns count]
 
@@ -310,6 +647,32 @@ proc report_clock_sinks { file_name } {
   puts $channel [format "domain: earliest %.3f ns, latest %.3f ns, spread %.3f ns" \
     [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] \
     [expr { [tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all] }]]
+
+  # Add the worst slew at each kind of clock pin, both clocks
+  set kinds {}
+  foreach entry [clock_tree_nets [clock_ports]] {
+    foreach load [net_loads [lindex $entry 1]] {
+      set iterm [lindex $load 0]
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [is_clock_buffer $inst] } {
+        set kind "clock buffers"
+      } elseif { $master eq $partition_master } {
+        set kind "partition clock pins"
+      } elseif { $master eq $sram_master } {
+        set kind "SRAM clock pins"
+      } else {
+        set kind "registers"
+      }
+      set slew [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slew_max]
+      if { ![dict exists $kinds $kind] || $slew > [lindex [dict get $kinds $kind] 0] } {
+        dict set kinds $kind [list $slew [$inst getName]]
+      }
+    }
+  }
+  dict for {kind worst} $kinds {
+    puts $channel [format "slew: %s at most %.3f ns (%s)" $kind {*}$worst]
+  }
   close $channel
   puts "clock_tree: arrivals in $file_name"
 }

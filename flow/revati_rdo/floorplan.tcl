@@ -58,8 +58,8 @@ set sram_height [[$db findMaster $sram_master] getHeight]
 # Channels of up to 40 um, the most allowed, leave about 57 um between the
 # SRAMs for the spines and the wires that turn out of the gaps.
 set channel_max 40.0
-set corridor_min 80.0
-set write_strip_min 60.0
+set corridor_min 120.0
+set write_strip_min 80.0
 set column_strip_min 17.0
 
 # Space the partitions on a pitch of whole met4 tracks, so that their met2

@@ -68,20 +68,15 @@ foreach region $regions {
   }
 }
 
-# Keep logic out of the mouths of the SRAM gaps
-# The placer otherwise fills the gaps from the strips, and global routing
-# overflows where the gap's wires turn into the write strip and the corridor.
-# Blocking whole gaps pushed the merge away from the die centre, which cost
-# the chain crossing 1 ns and routed no better.
-set mouth [expr { 20 * $dbu }]
+# Keep logic out of the SRAM gaps
+# The gaps are the only way across the SRAM row below met5, and every net
+# between the write strip and the corridor takes one. Cells in a gap use its
+# met1 and met2 and leave the crossing nets to spill over the SRAMs.
 foreach region $regions {
   lassign $region name left bottom right top
   if { [string match gap_* $name] } {
-    foreach {from to} [list [expr { round($bottom * $dbu) }] [expr { round($bottom * $dbu) + $mouth }] \
-      [expr { round($top * $dbu) - $mouth }] [expr { round($top * $dbu) }]] {
-      set blockage [odb::dbBlockage_create $block [expr { round($left * $dbu) }] $from \
-        [expr { round($right * $dbu) }] $to]
-      $blockage setSoft
-    }
+    set blockage [odb::dbBlockage_create $block [expr { round($left * $dbu) }] \
+      [expr { round($bottom * $dbu) }] [expr { round($right * $dbu) }] [expr { round($top * $dbu) }]]
+    $blockage setSoft
   }
 }
