@@ -55,11 +55,17 @@ clock edge, entries are never read at the edge where they are written, and a wor
 two frames after its bin opened. No test catches them, and they are listed here as known weaknesses of
 the bench.
 
+## RTL freeze
+
+The RTL is frozen at commit 4ce9e5a, the last RTL change, which the top's placement reports called for
+(runs/r09). From then on an RTL change needs a reason from a report, a review finding or a failing test,
+named in its commit message. CI checks the coverage from the freeze on.
+
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (CI runs it through `.ci/run`): sign-off's lock, design, bench and mutant checks, the partition through placement with the plan check, and `signoff --early` on both levels |
+| `make ci` | The test command (CI runs it through `.ci/run`): sign-off's lock, design, bench, mutant and coverage checks, the partition through placement with the plan check, and `signoff --early` on both levels |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` with `LEVEL=rdo_quadrant` or `LEVEL=revati_rdo` | One stage of the flow, with a database saved after each |
 | `make signoff` | Every level from a clean checkout to GDS, then `signoff run` on each level and the project's own checks |
 | `make model` | The Murphi models of bin ownership and slot order (outside CI) |
