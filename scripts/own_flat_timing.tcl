@@ -156,12 +156,14 @@ proc time_session { } {
     error "[llength $missing] cells have no timing view, such as [lindex $missing 0]"
   }
 
-  # Read each level's parasitics, the partition's once for each instance
-  foreach partition $partitions {
-    read_spef -path [get_full_name $partition] [require_file $::env(OWN_PARTITION_SPEF)]
-  }
+  # Read the top's parasitics, then the partition's once for each instance
+  # A net through a partition port has one parasitic network. Reading the top
+  # replaces it whole, so the top must come first, and a read with -path adds to it.
   if { $::env(OWN_TOP_SPEF) ne "none" } {
     read_spef [require_file $::env(OWN_TOP_SPEF)]
+  }
+  foreach partition $partitions {
+    read_spef -path [get_full_name $partition] [require_file $::env(OWN_PARTITION_SPEF)]
   }
 
   # Read the mode's constraints as sign-off does, with 5% on-chip variation
@@ -193,10 +195,25 @@ proc time_session { } {
       continue
     }
     set level [expr { [regexp {^u_quadrant[0-9]+/} $name] ? "partition" : "top" }]
+
+    # Skip a driver only when its pin is found with no net or its net has no load
+    # A driver that cannot be looked up counts as missing parasitics.
     if { $section eq "none" } {
-      set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
-      set loads [expr { $net eq "" ? 0 : [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
-        + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] }]
+      set pin [get_pins -quiet $name]
+      if { $pin ne "" } {
+        set net [get_nets -quiet -of_objects $pin]
+      } elseif { [get_ports -quiet $name] ne "" } {
+        set net [get_nets -quiet $name]
+      } else {
+        set net ""
+      }
+      set loads 1
+      if { $net ni {"" NULL} } {
+        set loads [expr { [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+          + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] }]
+      } elseif { $pin ne "" } {
+        set loads 0
+      }
       if { $loads == 0 } {
         dict incr counts unloaded
         continue
@@ -204,6 +221,11 @@ proc time_session { } {
     }
     dict incr counts $level,$section
   }
+
+  # Keep the annotation report beside the paths
+  set channel [open $reports/parasitic_annotation.rpt w]
+  puts $channel $text
+  close $channel
   puts "own_flat_time: annotation [dict get $counts top,none] [dict get $counts top,part]\
     [dict get $counts partition,none] [dict get $counts partition,part] [dict get $counts unloaded]"
 
@@ -336,6 +358,21 @@ proc run_checks { } {
     if { $netlist($level) eq "" && [file tail $database] eq "6_final.odb" && [file exists $flow_netlist] } {
       set netlist($level) $flow_netlist
     }
+
+    # Take given parasitics in place of an extraction
+    # Such a run fails its parasitics items, since sign-off needs a fresh extraction.
+    set given [setting OWN_${kind}_SPEF_DIR ""]
+    if { $given ne "" } {
+      if { $netlist($level) eq "" } {
+        error "the $level parasitics in $given need its netlist in $netlist_setting"
+      }
+      foreach corner {slow fast} {
+        set spef($level,$corner) [require_file $given/${level}_$corner.spef]
+        report_item parasitics/$level/$corner 0 "given in $given, not extracted by this run"
+      }
+      continue
+    }
+
     foreach corner {slow fast} {
       set libraries {}
       if { $level eq $top_level } {

@@ -9,7 +9,8 @@ import subprocess
 import sys
 from pathlib import Path
 
-STAGES = ["6_final", "5_route", "5_1_grt", "4_cts", "3_place"]
+STAGES = ["6_final", "5_route"]
+ESTIMATED_STAGES = ["5_1_grt", "4_cts", "3_place"]
 PARTITION = "rdo_quadrant"
 PARTITION_CHAINS = 8
 CLOCKS = ("clk", "ring_clk")
@@ -54,11 +55,13 @@ def run(command, log, timeout, env=None):
 
 
 def newest_database(level):
-    for stage in STAGES:
+    # Take the routed netlist, or the newest one where estimates are asked for
+    stages = STAGES + (ESTIMATED_STAGES if os.environ.get("OWN_ESTIMATED") == "1" else [])
+    for stage in stages:
         path = Path("build") / level / f"{stage}.odb"
         if path.exists():
             return path
-    raise CannotRun(f"build/{level} holds none of {', '.join(s + '.odb' for s in STAGES)}")
+    raise CannotRun(f"build/{level} holds none of {', '.join(s + '.odb' for s in stages)}")
 
 
 def verilog_name(name):

@@ -1,11 +1,12 @@
 #!/bin/sh
 # Own checks self-test
 
-# Each case in tests/cases/own_* must fail on the item that it names, or pass
-# where it says PASS. Arguments pick checks among scan xprop targets flat ir.
+# Each case in tests/cases/own_*, and each written below, must fail on the item
+# that it names, or pass where it says PASS. Arguments pick checks among scan
+# xprop targets flat ir.
 set -u
 cd "$(dirname "$0")/.."
-work=build/own_checks/selftest
+work=${OWN_SELFTEST_DIR:-build/own_checks/selftest}
 mkdir -p "$work"
 checks=${*:-scan xprop targets flat ir}
 threads=${NUM_THREADS:-4}
@@ -34,6 +35,38 @@ open(sys.argv[2], "w").write(text)
 ' "$synthesized" "$work/trial_top.v" && echo "$work/trial_top.v"
 }
 
+# Write the partition's parasitics with one loaded net inside it left out
+drop_partition_net() {
+    database=${OWN_PARTITION_DATABASE:-$(newest_database rdo_quadrant)} || return 1
+    mkdir -p "$1"
+    for corner in slow fast; do
+        echo "own_selftest: extracting rdo_quadrant at the $corner corner from $database"
+        OWN_FLAT_ROLE=prepare OWN_DATABASE=$database OWN_CORNER=$corner OWN_SPEF=$1/full_$corner.spef \
+            openroad -exit -no_init -no_splash -threads "$threads" scripts/own_flat_timing.tcl \
+            > "$1/prepare_$corner.log" 2>&1 || return 1
+    done
+    python3 -c '
+import re, sys
+folder = sys.argv[1]
+dropped = None
+for corner in ("slow", "fast"):
+    text = open(f"{folder}/full_{corner}.spef").read()
+    names = dict(re.findall(r"^(\*[0-9]+) (\S+)$", text, re.M))
+    for block in re.finditer(r"^\*D_NET (\S+) .*?^\*END\n", text, re.M | re.S):
+        name = names.get(block.group(1), block.group(1))
+        connections = block.group(0).split("*CAP")[0]
+        if dropped is None and "*P " not in connections and re.search(r"^\*I \S+ I ", connections, re.M):
+            dropped = name
+        if name == dropped:
+            text = text[:block.start()] + text[block.end():]
+            break
+    else:
+        sys.exit(f"no net to leave out at the {corner} corner")
+    open(f"{folder}/rdo_quadrant_{corner}.spef", "w").write(text)
+print(f"own_selftest: left net {dropped} out of the partition parasitics")
+' "$1"
+}
+
 # Break the case's input in a scratch copy and run its check
 run_case() {
     case_file=$1
@@ -42,7 +75,10 @@ run_case() {
     rm -rf "$scratch"
     mkdir -p "$scratch"
     set -a
-    . "./$case_file"
+    case $case_file in
+        /*) . "$case_file" ;;
+        *) . "./$case_file" ;;
+    esac
     set +a
     case $CHECK in
         scan)
@@ -73,6 +109,13 @@ run_case() {
                 NUM_THREADS=$threads openroad -exit -no_init -no_splash -threads "$threads" scripts/own_targets.tcl
             ;;
         flat)
+            if [ "${DROP_NET:-0}" = 1 ]; then
+                drop_partition_net "$scratch/spef" || return 2
+                OWN_PARTITION_SPEF_DIR=$scratch/spef
+                OWN_PARTITION_NETLIST=${database%.odb}.v
+                [ -f "$OWN_PARTITION_NETLIST" ] || { echo "no netlist beside $database"; return 2; }
+                export OWN_PARTITION_SPEF_DIR OWN_PARTITION_NETLIST
+            fi
             if [ "${OWN_ESTIMATED:-0}" = 1 ] && ! newest_database revati_rdo > /dev/null; then
                 OWN_TOP_NETLIST=$(trial_top_netlist) || { echo "no top netlist for a trial"; return 2; }
                 OWN_TOP_SPEF=none
@@ -91,6 +134,17 @@ run_case() {
     esac
 }
 
+# Write the cases that need no input file of their own
+builtin=$work/cases
+mkdir -p "$builtin/own_flat_timing"
+cat > "$builtin/own_flat_timing/partition_net_removed.env" << 'EOF'
+# One loaded net inside the partition has no parasitics, in all four instances
+CHECK=flat
+OWN_ESTIMATED=1
+DROP_NET=1
+EXPECT="FAIL annotation/rdo_quadrant/func/slow: 4 loaded nets without parasitics"
+EOF
+
 for check in $checks; do
     case $check in
         scan) folder=own_scan_sim ;;
@@ -101,7 +155,7 @@ for check in $checks; do
         *) echo "own_selftest: unknown check $check"; exit 2 ;;
     esac
     found=0
-    for case_file in tests/cases/$folder/*.env; do
+    for case_file in tests/cases/$folder/*.env "$builtin/$folder"/*.env; do
         [ -f "$case_file" ] || continue
         found=1
         name=$(basename "$case_file" .env)

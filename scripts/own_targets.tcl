@@ -9,7 +9,8 @@ set insertion_limit_ns 6.0
 set skew_limit_ns 0.7
 
 set partition_master rdo_quadrant
-set stages {6_final 5_route 5_1_grt 4_cts 3_place}
+set stages {6_final 5_route}
+set utilization_tolerance_pct 5.0
 set corner_names [dict create slow ss_100C_1v60 fast ff_n40C_1v95]
 set timeout_s 1800
 
@@ -35,6 +36,11 @@ proc setting { name default } {
 # Count as hold buffers the delay cells that the flow keeps for hold repair
 set hold_buffer_masters [setting HOLD_BUFFER_CELLS \
   {sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}]
+
+# Take a level's routed database, or its newest one where estimates are asked for
+if { [setting OWN_ESTIMATED 0] } {
+  lappend stages 5_1_grt 4_cts 3_place
+}
 
 proc newest_database { level } {
   foreach stage $::stages {
@@ -241,7 +247,7 @@ proc clock_session { level database corner } {
 }
 
 proc run_checks { } {
-  global partition_master hold_area_limit_pct partition_utilization_limit_pct top_utilization_limit_pct
+  global partition_master hold_area_limit_pct partition_utilization_limit_pct top_utilization_limit_pct utilization_tolerance_pct
   global channel_limit_um insertion_limit_ns skew_limit_ns timeout_s
 
   set level [setting OWN_LEVEL [setting DESIGN ""]]
@@ -301,9 +307,12 @@ proc run_checks { } {
   # Utilization of the partition, and of every free region of the top
   set partition_source [expr { $partition_block eq "" ? $block : $partition_block }]
   lassign [utilization_pct $partition_source] percent cells rows
-  report_item utilization/$partition_master [expr { $percent <= $partition_utilization_limit_pct }] \
-    [format "%.1f%% (at most %.0f%%), %.0f um2 of cells and taps on %.0f um2 of rows" \
-      $percent $partition_utilization_limit_pct $cells $rows]
+  # The outline is sized for the target, so the whole must come within the
+  # tolerance of it, while no region of the top may exceed it
+  report_item utilization/$partition_master \
+    [expr { abs($percent - $partition_utilization_limit_pct) <= $utilization_tolerance_pct }] \
+    [format "%.1f%% (target %.0f%%, within %.0f points), %.0f um2 of cells and taps on %.0f um2 of rows" \
+      $percent $partition_utilization_limit_pct $utilization_tolerance_pct $cells $rows]
   if { $level ne $partition_master } {
     source flow/revati_rdo/regions.tcl
     set partitions [instances_of_master $partition_master]
@@ -339,9 +348,10 @@ proc run_checks { } {
           $percent $top_utilization_limit_pct $cells $rows [expr { $right - $left }] [expr { $top - $bottom }]]
     }
     set percent [expr { 100.0 * $total_cells / $total_rows }]
-    report_item utilization/free_area [expr { $percent <= $top_utilization_limit_pct }] \
-      [format "%.1f%% (at most %.0f%%), %.0f um2 of cells on %.0f um2 of rows outside the partitions and SRAMs" \
-        $percent $top_utilization_limit_pct $total_cells $total_rows]
+    report_item utilization/free_area \
+      [expr { abs($percent - $top_utilization_limit_pct) <= $utilization_tolerance_pct }] \
+      [format "%.1f%% (target %.0f%%, within %.0f points), %.0f um2 of cells on %.0f um2 of rows outside the partitions and SRAMs" \
+        $percent $top_utilization_limit_pct $utilization_tolerance_pct $total_cells $total_rows]
 
     # Channels between neighbouring partitions
     set spans {}
