@@ -164,25 +164,31 @@ area at 50% utilization. The rows from the top edge down are:
      - from area, see Main sizes
      - Four partitions in R0, 39.56 um channels and margins at both ends
    * - Write strip
-     - 60.0 um
-     - Each quadrant's bin writer, under its partition's output pins
+     - 81.2 um
+     - The bin writers and the configuration registers, under the
+       partitions' output pins
    * - SRAM row
      - 416.5 um
-     - Four SRAMs in MX, each centred under its partition. Ring and
-       configuration registers in the gaps. End blocks at both ends.
+     - Four SRAMs in MX, each centred under its partition. The gaps between
+       them hold no cells. End blocks at both ends.
    * - Chain corridor
-     - 81.1 um
-     - Each reader's registers under its SRAM, the merge select, the timebase
-       and the clock root at the centre
+     - 122.5 um
+     - The readers, the merge, the timebase, the chain registers at both
+       ends and the clock root at the centre
 
 The strips are wider than the first cut of 15, 15 and 40 um. With a write
 strip of 15 to 31 um the bin writers ran it at 50 to 64% utilization, and the
-narrow strips routed worse in trial global routes.
+narrow strips routed worse in trial global routes. Every bus of the top meets
+at the merge in the middle of the die, and with an 80 um corridor and a 60 um
+write strip the middle ran out of horizontal tracks and spilled over the
+SRAMs. At 122.5 and 81.2 um the placed top routes globally (run record r09).
+A net can cross the SRAM row below met5 only in a gap, so the gaps are kept
+free of cells for those nets.
 
 The SRAMs are mirrored about x so that port 0 faces the write strip and port
-1's data pins face the corridor. The left end block holds the chain, bypass and
-ring input registers and the bypass delay, and the right end block the output
-and bypass-copy registers.
+1's data pins face the corridor. The chain, bypass and ring input registers and
+the bypass delay lie at the left end of the corridor, and the output and
+bypass-copy registers at its right end.
 
 .. list-table:: Pin sides
    :header-rows: 1
@@ -206,9 +212,8 @@ and bypass-copy registers.
    * - Partition bottom
      - All other partition pins (98), ``clk`` at the centre
 
-The partitions route on met1 to met4. The top adds met5. The readers' buses to
-the merge run on met5 over the SRAMs, on tracks kept free between the supply
-straps, and along the corridor on met3.
+The partitions route on met1 to met4. The top adds met5, which is the only
+layer that it can use over the partitions and SRAMs.
 
 FIFO depth
 ----------
@@ -240,8 +245,8 @@ depth).
 Main sizes
 ----------
 
-The sizes below come from the routed partition and the first placement of the
-top (run records r05 and r06).
+The sizes below come from the routed partition and the placement of the top
+that routes (run records r05 and r09).
 
 .. list-table:: Sizes from the routed partition and the placed top
    :header-rows: 1
@@ -259,28 +264,32 @@ top (run records r05 and r06).
    * - Die width
      - 4 x 700.1 + 3 x 39.56 + 2 x 39.56 = 2,998.3 um
    * - Die height
-     - 21.8 + 775.2 + 60.0 + 416.5 + 81.1 = about 1,355 um
+     - 21.8 + 775.2 + 81.2 + 416.5 + 122.5 = about 1,417 um
    * - Aspect ratio
-     - about 2.2 to 1, against the periphery's 3 to 1
+     - about 2.1 to 1, against the periphery's 3 to 1
    * - SRAM gaps, end blocks
      - 56.6 um, 48.1 um
    * - Channels
      - 39.56 um, under the 40 um limit
    * - Top cells
-     - about 189,000 um2 after placement (12,121 cells at synthesis)
+     - about 185,000 um2 after placement (12,085 cells at synthesis, 11,551
+       without the buffers that the floorplan removes)
 
-The outline is derived as follows. The die is at least as tall as a
-partition and an SRAM stacked (775.2 + 416.5 = 1,191.7 um), so at a width of
-2,998 um no strip widths give more than 2.5 to 1. A 3 to 1 outline of this
-width is 999 um high. With the plan's strips (15, 15 and 40 um) that leaves
-the partition 512 um, which holds its routed cells only at 71% utilization.
-The plan therefore keeps 50% in the partitions and reports the aspect ratio. With 45% in the top's free area, the 189,000 um2 of top
-cells need 420,000 um2 of free area. The die is then 2,170,800 um2 of
-partitions, 1,138,200 um2 of SRAMs and 420,000 um2 of free area, 3,729,000
-um2 in all, or 2,998 x 1,244 um (2.4 to 1) at the width above. The first
-placement has about 652,000 um2 of free rows, so its utilization is 29%:
-the strips were widened for routing (see Floorplan), and the top's own logic
-came out smaller than the plan's estimate of 14,000 cells.
+The outline that the utilization targets give is derived as follows. The
+die is at least as tall as a partition and an SRAM stacked (775.2 + 416.5 =
+1,191.7 um), so at a width of 2,998 um no strip widths give more than 2.5 to
+1. A 3 to 1 outline of this width is 999 um high. With the plan's strips (15,
+15 and 40 um) that leaves the partition 512 um, which holds its routed cells
+only at 71% utilization. The plan therefore keeps 50% in the partitions and
+reports the aspect ratio. With 45% in the top's free area, the 185,000 um2 of
+top cells need 411,000 um2 of free area. The die is then 2,170,800 um2 of
+partitions, 1,138,200 um2 of SRAMs and 411,000 um2 of free area, 3,720,000
+um2 in all, or 2,998 x 1,241 um (2.4 to 1) at the width above.
+
+The outline that routes is taller. Its strips are sized for the buses that
+meet at the merge (see Floorplan), so the placed top has 788,000 um2 of free
+rows outside the channels and fills 23.5% of them. Neither 45% nor 3 to 1 is
+met, and both are listed as open.
 
 Utilization is checked in each region that holds logic (strips, corridor, end
 blocks, gaps) as well as over the whole free area.

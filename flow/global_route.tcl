@@ -11,11 +11,19 @@ foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
-global_route -congestion_report_file $reports/congestion.rpt -verbose
+set congestion {}
+if { $::env(GRT_ALLOW_CONGESTION) eq "1" } {
+  set congestion -allow_congestion
+}
+global_route -congestion_report_file $reports/congestion.rpt -verbose {*}$congestion
 
 # Repair antennas with diodes beside the gates, ahead of the timing repairs
 # so that those count the diodes' load
-repair_antennas -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+# A level that leaves overflow here repairs them after detailed routing
+# instead, since rerouting thousands of nets through the overflow runs for hours.
+if { $::env(GRT_ALLOW_CONGESTION) ne "1" } {
+  repair_antennas -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+}
 
 # Repair timing on the routed estimates, rerouting what changes
 # The rerouted nets can come out longer than their estimate, so a round
@@ -29,7 +37,7 @@ for { set round 1 } { $round <= $::env(GRT_REPAIR_ROUNDS) } { incr round } {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT)
   detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+  global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt {*}$congestion
 
   estimate_parasitics -global_routing
   set slew_left [sta::max_slew_check_slack_limit]

@@ -84,8 +84,13 @@ CTS_SETTINGS = SIGNAL_LAYERS CLOCK_LAYERS CTS_ROOT_BUFFER CTS_BUFFERS CTS_GATE_B
 
 # Routing: smaller track margins than the partition's 0.45 and 0.35 on met1
 # and met2, since the top's cells fill about a third of its rows and need
-# less room for pin access, and none on met5 (runs/r07 and r09)
-export ROUTING_LAYER_ADJUSTMENTS = met1 0.3 met2 0.25 met3 0.1 met4 0.1 met5 0
+# less room for pin access, little on met4, which holds no cell pins, and
+# none on met5 (runs/r07, r09 and r10)
+export ROUTING_LAYER_ADJUSTMENTS = met1 0.3 met2 0.2 met3 0.1 met4 0.05 met5 0
+# Global routing leaves about 600 overflows where the nets between the write
+# strip and the corridor cross the SRAM row beside the middle gap, and the
+# detailed router, which sees every track, resolves them (runs/r10)
+export GRT_ALLOW_CONGESTION = 1
 export ANTENNA_RATIO_MARGIN = 30
 export DETAIL_ROUTE_ITERATIONS = 64
 export ANTENNA_ROUTE_ROUNDS = 3

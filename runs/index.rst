@@ -97,3 +97,13 @@ first column. Slack figures are in ns at the slow corner for setup and the fast 
      - 33,444
      - not routed
      - 
+   * - r09_top_routable_floorplan.rst
+     - e4c5a2a
+     - revati_rdo
+     - placement, trial global routes
+     - -0.281 (best -0.061)
+     - -8.910
+     - 
+     - 171 (from 31,531)
+     - not routed
+     - 186,200 (top's own cells)
