@@ -94,7 +94,10 @@ export GRT_ALLOW_CONGESTION = 1
 export ANTENNA_RATIO_MARGIN = 30
 export DETAIL_ROUTE_ITERATIONS = 64
 export ANTENNA_ROUTE_ROUNDS = 3
-export GRT_REPAIR_ROUNDS = 3
+# No repair on the global routes: with overflow left, each incremental reroute
+# ran single-threaded for over ten minutes. Placement and the clock tree leave
+# setup within 0.1 ns, and the routed database is repaired instead.
+export GRT_REPAIR_ROUNDS = 0
 ROUTE_SETTINGS = SIGNAL_LAYERS CLOCK_LAYERS ROUTING_LAYER_ADJUSTMENTS TIE_CELL GRT_REPAIR_ROUNDS \
   ANTENNA_RATIO_MARGIN DETAIL_ROUTE_ITERATIONS ANTENNA_ROUTE_ROUNDS REPAIR_MARGIN_PCT \
   SETUP_MARGIN HOLD_MARGIN HOLD_MAX_BUFFER_PCT SIGNAL_WIRE_LAYERS CLOCK_WIRE_LAYERS

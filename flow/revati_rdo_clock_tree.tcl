@@ -56,6 +56,19 @@ proc macro_boxes { } {
   return $::macro_boxes
 }
 
+# Give the lowest and highest edge of the SRAM row
+proc sram_row_band { } {
+  global sram_master
+  set bottoms {}
+  set tops {}
+  foreach inst [instances_of_master $sram_master] {
+    set box [$inst getBBox]
+    lappend bottoms [$box yMin]
+    lappend tops [$box yMax]
+  }
+  return [list [tcl::mathfunc::min {*}$bottoms] [tcl::mathfunc::max {*}$tops]]
+}
+
 # Place a buffer centred on a point, moved off any partition or SRAM to its
 # nearest edge, where the legalizer finds rows
 proc place_buffer { buffer x y } {
@@ -64,6 +77,15 @@ proc place_buffer { buffer x y } {
   set master [$buffer getMaster]
   set half_width [expr { [$master getWidth] / 2 + $margin }]
   set half_height [expr { [$master getHeight] / 2 + $margin }]
+
+  # Keep the buffer out of the SRAM row, gaps included, on the nearer side
+  # A net between two gaps could only run on met5 over the SRAMs, and the
+  # global router took such nets of 800 um round detours of several mm.
+  lassign [sram_row_band] row_bottom row_top
+  if { $y > $row_bottom - $half_height && $y < $row_top + $half_height } {
+    set y [expr { $y - $row_bottom < $row_top - $y ? $row_bottom - $half_height : $row_top + $half_height }]
+  }
+
   foreach box [macro_boxes] {
     lassign $box left bottom right top
     if { $x <= $left - $half_width || $x >= $right + $half_width
