@@ -62,6 +62,7 @@ export MACROS =
 export SETUP_MARGIN = 0.0
 export GRT_REPAIR_ROUNDS = 1
 export GRT_ALLOW_CONGESTION =
+export ECO_ROUNDS = 2
 export CTS_GATE_BUFFER =
 export CTS_GATE_FANOUT = 16
 export CTS_DELAY_BUFFER = sky130_fd_sc_hd__clkbuf_8
@@ -134,7 +135,7 @@ OPENROAD_SCRIPTS = scripts/open_design.tcl scripts/parasitics.tcl
 # Every level as far as its settings take it, the partition first
 LEVELS = rdo_quadrant revati_rdo
 
-.PHONY: all level synth floorplan place cts grt route finish check_plan check_plan_selftest ci signoff model clean FORCE
+.PHONY: all level synth floorplan place cts grt route eco finish check_plan check_plan_selftest ci signoff model clean FORCE
 all:
 	for level in $(LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level level || exit 1; done
 
@@ -146,6 +147,7 @@ place: $(BUILD_DIR)/3_place.odb $(REPORTS_DIR)/place.png
 cts: $(BUILD_DIR)/4_cts.odb
 grt: $(BUILD_DIR)/5_1_grt.odb
 route: $(BUILD_DIR)/5_route.odb
+eco: $(BUILD_DIR)/5_3_eco.odb
 finish: $(BUILD_DIR)/6_final.gds
 
 # Macro views
@@ -234,8 +236,26 @@ $(BUILD_DIR)/stamps/route: $(BUILD_DIR)/5_1_grt.odb FORCE
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/stamps/route
 	$(RUN) 5_2_route $(OPENROAD) flow/detail_route.tcl
 
+# Timing repair on the extracted routes
+$(BUILD_DIR)/stamps/eco: $(BUILD_DIR)/5_route.odb $(CONSTRAINTS) FORCE
+	@$(STAMP) $@ flow/eco.tcl $(OPENROAD_SCRIPTS) $< $(CONSTRAINTS) \
+	  $(call settings,$(COMMON_SETTINGS) $(ROUTE_SETTINGS) ECO_ROUNDS) $(call given_settings,GRT_ALLOW_CONGESTION) \
+	  $(TOOL_VERSIONS)
+
+# Each round reads the last one's database and extracted wires, and the
+# first round that finds nothing to repair ends the stage
+$(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/stamps/eco
+	rm -f $(BUILD_DIR)/5_3_eco.done $@
+	input=5_route; \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  ECO_INPUT=$$input ECO_ROUND=$$round $(RUN) 5_3_eco_$$round $(OPENROAD) flow/eco.tcl || exit 1; \
+	  test -f $(BUILD_DIR)/5_3_eco.done && break; \
+	  input=5_3_eco; \
+	done
+	test -f $@
+
 # Fill, views and layout
-$(BUILD_DIR)/stamps/finish: $(BUILD_DIR)/5_route.odb $(CONSTRAINTS) FORCE
+$(BUILD_DIR)/stamps/finish: $(BUILD_DIR)/5_3_eco.odb $(CONSTRAINTS) FORCE
 	@$(STAMP) $@ flow/finish.tcl flow/timing_model.tcl scripts/stream_gds.py \
 	  $(OPENROAD_SCRIPTS) $< $(CONSTRAINTS) $(call settings,$(COMMON_SETTINGS)) $(TOOL_VERSIONS)
 

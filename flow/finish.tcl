@@ -1,7 +1,7 @@
 # Fill and hand-off views
 source scripts/open_design.tcl
 
-read_db $::env(BUILD_DIR)/5_route.odb
+read_db $::env(BUILD_DIR)/5_3_eco.odb
 set results $::env(BUILD_DIR)
 
 # Fill the empty sites
@@ -26,3 +26,17 @@ write_verilog -include_pwr_gnd $results/6_final_power.v
 # met5 stays free for the top's straps and buses.
 file mkdir $results/views
 write_abstract_lef -bloat_occupied_layers $results/views/$::env(DESIGN).lef
+
+# Give the abstract's input pins a gate area, which it leaves out
+# Without one, antenna repair at the level above leaves the nets that end on
+# these pins unprotected, while the gates behind them see the full wire. The
+# area of 0.06 um2 lies below the kit's buffers' 0.16 to 0.74 um2, so repair
+# errs toward a diode.
+set channel [open $results/views/$::env(DESIGN).lef r]
+set abstract [read $channel]
+close $channel
+set abstract [regsub -all -line {^( *)DIRECTION INPUT ;$} $abstract "&\n\\1ANTENNAGATEAREA 0.06 ;"]
+set channel [open $results/views/$::env(DESIGN).lef w]
+puts -nonewline $channel $abstract
+close $channel
+puts "finish: [regexp -all {ANTENNAGATEAREA} $abstract] input pins of the abstract given a gate area"

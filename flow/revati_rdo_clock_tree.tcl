@@ -23,6 +23,126 @@ proc set_aside_clock_sinks { } {
     }
   }
   puts "clock_tree: [llength $set_aside_pins] SRAM clock pins set aside"
+  split_register_sinks
+}
+
+# Give the registers above the SRAM row a tree of their own, rooted at the
+# top of the crossing nearest the clock port
+# One tree for both bands branched back and forth across the row, through a
+# gap at every crossing, and spread the registers over 1.6 ns.
+proc split_register_sinks { } {
+  set ::upper_roots {}
+  set nets {}
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [sram_row_band] row_bottom row_top
+  set master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+  foreach port [clock_ports] {
+    set bterm [$block findBTerm $port]
+    set net [$bterm getNet]
+    set upper {}
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock] } {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if { $y > $row_top } {
+        lappend upper $iterm
+      }
+    }
+    if { ![llength $upper] } {
+      lappend nets [$net getName]
+      continue
+    }
+    set port_x [[$bterm getBBox] xMin]
+    set best ""
+    foreach crossing [sram_row_crossings] {
+      lassign $crossing name x
+      if { $best eq "" || abs($x - $port_x) < abs([lindex $best 1] - $port_x) } {
+        set best $crossing
+      }
+    }
+    lassign $best name x
+    set buffer [odb::dbInst_create $block $master ${port}_upper_root]
+    lappend ::upper_roots [list $buffer [$net getName]]
+    place_buffer $buffer $x [expr { $row_top + $dbu }]
+    set output [odb::dbNet_create $block ${port}_upper]
+    $output setSigType CLOCK
+    [$buffer findITerm X] connect $output
+    foreach iterm $upper {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    lappend nets [$net getName] [$output getName]
+    puts "clock_tree: [llength $upper] registers on $port above the SRAM row rooted at the top of $name"
+  }
+
+  # Build the trees of the ports' nets and of the upper roots' nets
+  # The roots' inputs stay open until the trees are built, or the tree
+  # builder takes each root for a macro of the partitions' tree and delays
+  # the partitions to balance them.
+  upvar #0 cts_args cts_args
+  lappend cts_args -clk_nets $nets
+}
+
+# Feed each upper register tree from its port's net again
+# The tree builder takes the upper tree's root for a macro and hangs it on
+# the partitions' tree, which it then balances against the root.
+proc reattach_upper_roots { } {
+  set block [ord::get_db_block]
+  foreach entry $::upper_roots {
+    lassign $entry buffer port_net_name
+    set input [$buffer findITerm A]
+    set net [$input getNet]
+    set port_net [$block findNet $port_net_name]
+    if { $net eq $port_net } {
+      continue
+    }
+    if { $net ne "NULL" } {
+      $input disconnect
+    }
+    $input connect $port_net
+    if { $net eq "NULL" } {
+      continue
+    }
+
+    # Remove the buffers that drove only the root
+    while { $net ne $port_net && ![llength [net_loads $net]] } {
+      set driver [$net getFirstOutput]
+      if { $driver eq "NULL" } {
+        break
+      }
+      set inst [$driver getInst]
+      set name [$inst getName]
+      set above [[tree_root_input $inst] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      puts "clock_tree: $name removed, it drove only [$buffer getName]"
+      set net $above
+    }
+  }
+}
+
+# Give the crossings of the SRAM row, the gaps and end blocks, as name and
+# middle in database units
+proc sram_row_crossings { } {
+  global partition_master sram_master
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set crossings {}
+  foreach region [top_regions [instances_of_master $partition_master] [instances_of_master $sram_master]] {
+    lassign $region name left bottom right top
+    if { [string match gap_* $name] || [string match end_block_* $name] } {
+      lappend crossings [list $name [expr { round(($left + $right) / 2 * $dbu) }]]
+    }
+  }
+  return $crossings
+}
+
+# Tell whether two heights lie on the same side of the SRAM row's middle
+proc same_side { y other_y } {
+  lassign [sram_row_band] row_bottom row_top
+  set middle [expr { ($row_bottom + $row_top) / 2 }]
+  return [expr { ($y > $middle) == ($other_y > $middle) }]
 }
 
 # Give the clock pins of the top's own flip-flops on a clock
@@ -230,7 +350,7 @@ proc move_far_registers { clock_name } {
     dict for {leaf location} $leaves {
       lassign $location leaf_x leaf_y
       set other [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
-      if { $other < $best_distance } {
+      if { $other < $best_distance && [same_side $leaf_y $y] } {
         set best $leaf
         set best_distance $other
       }
@@ -439,6 +559,8 @@ proc attach_clock_sinks { } {
   global set_aside_pins
   set block [ord::get_db_block]
 
+  reattach_upper_roots
+
   # Gather stray registers
   foreach clock [all_clocks] {
     move_far_registers [get_name $clock]
@@ -467,6 +589,9 @@ proc attach_clock_sinks { } {
     dict for {name leaf} $leaves {
       lassign [[$leaf findITerm X] getAvgXY] found leaf_x leaf_y
       set distance [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
+      if { ![same_side $leaf_y $y] } {
+        continue
+      }
       if { $best eq "" || $distance < $best_distance } {
         set best $leaf
         set best_distance $distance
@@ -485,9 +610,81 @@ proc attach_clock_sinks { } {
   centre_partition_buffers
   place_tree_buffers
   buffer_partition_pins
+  cross_sram_row_in_gaps
   repair_clock_slews
   balance_register_tree
   centre_clock_trees
+}
+
+# Give each clock net that crosses the SRAM row a repeater in the middle of
+# the gap or end block nearest its driver and its far loads
+# Placement estimates take such a net straight over the SRAMs, but below met5
+# it can cross only beside them. The global router routes the clock after
+# the signals have taken the gaps' tracks and sent clock nets on detours of
+# up to 1.5 mm. A pin in the middle of a gap can only be reached along it.
+proc cross_sram_row_in_gaps { } {
+  set block [ord::get_db_block]
+  lassign [sram_row_band] row_bottom row_top
+  set middle [expr { ($row_bottom + $row_top) / 2 }]
+  set crossings [sram_row_crossings]
+  set master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) end]]
+
+  set index 0
+  foreach entry [clock_tree_nets [clock_ports]] {
+    set net [lindex $entry 1]
+    set driver [$net getFirstOutput]
+    if { $driver ne "NULL" } {
+      lassign [$driver getAvgXY] found driver_x driver_y
+    } else {
+      set box [[lindex [$net getBTerms] 0] getBBox]
+      set driver_x [$box xMin]
+      set driver_y [$box yMin]
+    }
+    if { $driver_y >= $row_bottom && $driver_y <= $row_top } {
+      continue
+    }
+
+    # Find the loads on the far side of the row
+    set far {}
+    foreach load [net_loads $net] {
+      lassign $load iterm x y
+      if { ($driver_y < $row_bottom && $y > $row_top) || ($driver_y > $row_top && $y < $row_bottom) } {
+        lappend far $load
+      }
+    }
+    if { ![llength $far] } {
+      continue
+    }
+
+    # Take the crossing with the shortest path from the driver to the loads
+    # A port's loads are the roots of separate trees, which are delayed
+    # apart later, so each crosses on a repeater of its own.
+    if { $driver ne "NULL" } {
+      set groups [list $far]
+    } else {
+      set groups [lmap load $far { list $load }]
+    }
+    foreach group $groups {
+      set far_x [lindex [pins_centre $group] 0]
+      set best ""
+      foreach crossing $crossings {
+        lassign $crossing name x
+        set length [expr { abs($driver_x - $x) + abs($far_x - $x) }]
+        if { $best eq "" || $length < $best_length } {
+          set best $crossing
+          set best_length $length
+        }
+      }
+      lassign $best name x
+      set buffer [add_clock_buffer $net [lmap load $group { lindex $load 0 }] $master $x $middle \
+        gap_repeater_$index]
+      $buffer setLocation [expr { $x - [$master getWidth] / 2 }] [expr { $middle - [$master getHeight] / 2 }]
+      puts [format "clock_tree: %s crosses the SRAM row in %s on %s, %d loads" [$net getName] $name \
+        [$buffer getName] [llength $group]]
+      incr index
+    }
+  }
+  puts "clock_tree: $index clock nets cross the SRAM row on repeaters in the gaps"
 }
 
 # Move each buffer that drives partition clock pins to the middle of them,
@@ -577,25 +774,26 @@ proc buffer_partition_pins { } {
 # The tree builder leaves the top's sinks early, and balancing the register
 # tree can leave them late.
 proc centre_clock_trees { } {
-  global partition_master
+  global partition_master sram_master
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)]
 
-  # Find the roots' inputs, the partitions' on the port's net
-  set root [[$block findNet "$::env(CLOCK_PORT)_regs"] getFirstOutput]
-  if { $root eq "NULL" } {
-    utl::error FLW 62 "No root buffer on the register tree of $::env(CLOCK_PORT)"
+  # Find the roots' inputs on the port's net
+  set roots(register) {}
+  foreach pin [register_clock_pins $::env(CLOCK_PORT)] {
+    lappend roots(register) [tree_root [sta::sta_to_db_pin $pin]]
   }
-  set roots(register) [list [[$root getInst] findITerm A]]
+  foreach inst [instances_of_master $sram_master] {
+    foreach pin {clk0 clk1} {
+      lappend roots(register) [tree_root [$inst findITerm $pin]]
+    }
+  }
   set roots(partition) {}
   foreach inst [instances_of_master $partition_master] {
-    set iterm [$inst findITerm $::env(CLOCK_PORT)]
-    while { [[$iterm getNet] getFirstOutput] ne "NULL" } {
-      set iterm [[[[$iterm getNet] getFirstOutput] getInst] findITerm A]
-    }
-    if { [lsearch -exact $roots(partition) $iterm] < 0 } {
-      lappend roots(partition) $iterm
-    }
+    lappend roots(partition) [tree_root [$inst findITerm $::env(CLOCK_PORT)]]
+  }
+  foreach side {register partition} {
+    set roots($side) [lsort -unique $roots($side)]
   }
 
   update_clock_estimates
@@ -605,9 +803,18 @@ proc centre_clock_trees { } {
     set spread [expr { max($partition_late, $top_late) - min($partition_early, $top_early) }]
     set offset [expr { ($partition_early + $partition_late - $top_early - $top_late) / 2 }]
     set side [expr { $offset > 0 ? "register" : "partition" }]
-    set inputs $roots($side)
-    lassign [[lindex $inputs 0] getAvgXY] found x y
-    set buffer [add_clock_buffer [[lindex $inputs 0] getNet] $inputs $master $x $y ${side}_tree_delay_$index]
+
+    # Put a delay buffer ahead of each of the side's roots
+    set buffers {}
+    set groups {}
+    foreach iterm $roots($side) {
+      dict lappend groups [[$iterm getNet] getName] $iterm
+    }
+    dict for {net_name inputs} $groups {
+      lassign [[lindex $inputs 0] getAvgXY] found x y
+      lappend buffers [add_clock_buffer [$block findNet $net_name] $inputs $master $x $y \
+        ${side}_tree_delay_${index}_[llength $buffers]]
+    }
     update_clock_estimates
     lassign [partition_flop_arrivals] partition_early partition_late
     lassign [top_sink_arrivals] top_early top_late
@@ -615,14 +822,35 @@ proc centre_clock_trees { } {
     if { $new_spread >= $spread } {
       puts [format "clock_tree: %s tree left as it is, a %s more made the spread %.3f ns (was %.3f)" \
         $side $::env(CTS_DELAY_BUFFER) $new_spread $spread]
-      remove_clock_buffer $buffer
+      foreach buffer $buffers {
+        remove_clock_buffer $buffer
+      }
       update_clock_estimates
       break
     }
     puts [format "clock_tree: %s tree delayed by a %s, spread %.3f ns (was %.3f)" \
       $side $::env(CTS_DELAY_BUFFER) $new_spread $spread]
-    set roots($side) [list [$buffer findITerm A]]
+    set roots($side) [lmap buffer $buffers { $buffer findITerm A }]
   }
+}
+
+# Give the clock input of the highest cell of the tree above a clock pin,
+# the one on the port's net
+proc tree_root { iterm } {
+  while { [[$iterm getNet] getFirstOutput] ne "NULL" } {
+    set iterm [tree_root_input [[[$iterm getNet] getFirstOutput] getInst]]
+  }
+  return $iterm
+}
+
+# Give a clock tree cell's clock input
+proc tree_root_input { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" } {
+      return $iterm
+    }
+  }
+  utl::error FLW 63 "No clock input on [$inst getName]"
 }
 
 # Report the clock arrival and slew at the slow corner at each kind of sink

@@ -54,12 +54,14 @@ set sram_height [[$db findMaster $sram_master] getHeight]
 
 # Minimum sizes of the strips, channels and corridor, in um
 # The write strip holds the bin writers and the corridor the readers, merge
-# and timebase. Both are sized from the first placements to stay near 45%.
+# and timebase. Both are sized for the horizontal tracks that the middle of
+# the die needs in global routing, about 430 across the write strip and 520
+# across the corridor at 3.6 tracks per um of height (runs/r10).
 # Channels of up to 40 um, the most allowed, leave about 57 um between the
 # SRAMs for the spines and the wires that turn out of the gaps.
 set channel_max 40.0
-set corridor_min 120.0
-set write_strip_min 80.0
+set corridor_min 150.0
+set write_strip_min 120.0
 set column_strip_min 17.0
 
 # Space the partitions on a pitch of whole met4 tracks, so that their met2

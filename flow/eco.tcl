@@ -1,0 +1,156 @@
+# Timing repair on the routed design, one round
+source scripts/open_design.tcl
+
+# Read the input round's database and its extracted wires
+# Extraction drops the router's patches, so this session extracts only
+# after it has written its database.
+set input $::env(ECO_INPUT)
+read_corners
+read_db $::env(BUILD_DIR)/$input.odb
+set_dont_use $::env(DONT_USE_CELLS)
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+source scripts/parasitics.tcl
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(BUILD_DIR)/${input}_$corner.spef
+}
+set reports $::env(REPORTS_DIR)
+set block [ord::get_db_block]
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set congestion {}
+if { $::env(GRT_ALLOW_CONGESTION) eq "1" } {
+  set congestion -allow_congestion
+}
+set route_args [list -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1]
+
+# Give each instance's master and location
+proc instance_states { } {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $states
+}
+
+# Give each signal net's pins
+proc net_pins { } {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set names [lmap iterm [$net getITerms] { $iterm getName }]
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# Give the worst setup and hold slack and the electrical margins left
+proc measure { tag } {
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  set slew_left [sta::max_slew_check_slack_limit]
+  set capacitance_left [sta::max_capacitance_check_slack_limit]
+  puts [format "eco: %s: setup %.3f ns, hold %.3f ns, %.2f of the worst slew and %.2f of the worst capacitance limit left" \
+    $tag $setup $hold $slew_left $capacitance_left]
+  return [list $setup $hold $slew_left $capacitance_left]
+}
+
+# Stop when nothing misses, with the input as the result
+lassign [measure "round $::env(ECO_ROUND), before"] setup hold slew_left capacitance_left
+if { $setup >= 0 && $hold >= 0 && $slew_left >= 0 && $capacitance_left >= 0 } {
+  if { $input ne "5_3_eco" } {
+    file copy -force $::env(BUILD_DIR)/$input.odb $::env(BUILD_DIR)/5_3_eco.odb
+    foreach corner $::env(CORNERS) {
+      file copy -force $::env(BUILD_DIR)/${input}_$corner.spef $::env(BUILD_DIR)/5_3_eco_$corner.spef
+    }
+  }
+  set channel [open $::env(BUILD_DIR)/5_3_eco.done w]
+  puts $channel "clean after round [expr { $::env(ECO_ROUND) - 1 }]"
+  close $channel
+  puts "eco: nothing misses, round $::env(ECO_ROUND) not needed"
+  exit
+}
+set instances_before [instance_states]
+set pins_before [net_pins]
+
+# Repair with the routed wires' parasitics, then place the new and resized
+# cells around the others, which are locked where they stand
+global_route -start_incremental
+repair_design -slew_margin $::env(REPAIR_MARGIN_PCT) -cap_margin $::env(REPAIR_MARGIN_PCT)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT)
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $instances_before $name]
+       && [dict get $instances_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Take up the wires of every net whose pins changed or moved
+set changed {}
+dict for {name state} [instance_states] {
+  if { ![dict exists $instances_before $name] || [dict get $instances_before $name] ne $state } {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] } {
+        dict set changed [$net getName] 1
+      }
+    }
+  }
+}
+dict for {name pins} [net_pins] {
+  if { ![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins } {
+    dict set changed $name 1
+  }
+}
+set unwired 0
+foreach name [dict keys $changed] {
+  set wire [[$block findNet $name] getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+    incr unwired
+  }
+}
+puts "eco: round $::env(ECO_ROUND) changed [dict size $changed] nets, $unwired of them routed before"
+global_route -end_incremental {*}$congestion
+detailed_route -output_drc $reports/eco_drc.rpt {*}$route_args
+
+# Repair the antennas that the new wires break
+for { set round 1 } { $round <= $::env(ANTENNA_ROUTE_ROUNDS) && [check_antennas] > 0 } { incr round } {
+  repair_antennas -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+  detailed_route -output_drc $reports/eco_drc.rpt {*}$route_args
+}
+global_connect
+check_antennas -report_file $reports/eco_antennas.rpt
+check_placement -verbose
+write_db $::env(BUILD_DIR)/5_3_eco.odb
+file delete $::env(BUILD_DIR)/5_3_eco.done
+
+# Extract the new wires and report timing on them
+foreach corner $::env(CORNERS) {
+  extract_corner $corner $::env(BUILD_DIR)/5_3_eco_$corner.spef
+}
+measure "round $::env(ECO_ROUND), after"
+report_checks -scenes slow -path_delay max -group_path_count 5 -fields {slew capacitance fanout} \
+  -digits 3 > $reports/eco_setup_slow.txt
+report_checks -scenes fast -path_delay min -group_path_count 5 -digits 3 > $reports/eco_hold_fast.txt
+report_worst_slack -max -digits 3 > $reports/eco_wns.txt
+report_tns -max -digits 3 >> $reports/eco_wns.txt
+report_worst_slack -min -digits 3 >> $reports/eco_wns.txt
+report_tns -min -digits 3 >> $reports/eco_wns.txt
+report_check_types -violators -max_slew -max_capacitance -max_fanout > $reports/eco_electrical.txt
+puts "eco: [rsz::hold_buffer_count] hold buffers"
+report_design_area
