@@ -63,6 +63,7 @@ export SETUP_MARGIN = 0.0
 export GRT_REPAIR_ROUNDS = 1
 export GRT_ALLOW_CONGESTION =
 export ECO_ROUNDS = 2
+export GRT_CRITICAL_NETS_PCT =
 export CTS_GATE_BUFFER =
 export CTS_GATE_FANOUT = 16
 export CTS_DELAY_BUFFER = sky130_fd_sc_hd__clkbuf_8
@@ -223,8 +224,8 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/stamps/cts
 # Global and detailed routing
 $(BUILD_DIR)/stamps/grt: $(BUILD_DIR)/4_cts.odb $(CONSTRAINTS) FORCE
 	@$(STAMP) $@ flow/global_route.tcl $(OPENROAD_SCRIPTS) $< $(CONSTRAINTS) \
-	  $(call settings,$(COMMON_SETTINGS) $(ROUTE_SETTINGS)) $(call given_settings,GRT_ALLOW_CONGESTION) \
-	  $(TOOL_VERSIONS)
+	  $(call settings,$(COMMON_SETTINGS) $(ROUTE_SETTINGS)) \
+	  $(call given_settings,GRT_ALLOW_CONGESTION GRT_CRITICAL_NETS_PCT) $(TOOL_VERSIONS)
 
 $(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/stamps/grt
 	$(RUN) 5_1_grt $(OPENROAD) flow/global_route.tcl

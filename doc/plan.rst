@@ -121,13 +121,19 @@ asynchronous groups.
 
 The ``clk`` tree is built in two levels. Inside the partition the tree is built
 once, with a measured insertion delay B (target 2.5 ns at the slow corner).
-At the top, ``clk`` enters at the bottom centre and runs as a trunk along the
-chain corridor, with a branch up each SRAM gap. The four partition clock pins
-are reached through matched branches with latency A (target 2.3 ns). The top's
-registers and all eight SRAM clock pins hang on branches delayed to A + B
-(4.8 ns), so every sink of the domain lands within the skew limit of 0.7 ns,
-with a design target of 0.4 ns. A + B leaves 1.2 ns under the 6.0 ns insertion
-limit.
+At the top, ``clk`` enters at the bottom centre and feeds three trees. The
+four partition clock pins are reached through matched branches with latency A
+(target 2.3 ns). The top's registers below the SRAM row hang on a tree rooted
+at the port, and those above it on a tree whose root stands at the top of the
+middle gap. Both register trees and all eight SRAM clock pins are delayed to
+A + B (4.8 ns), so every sink of the domain lands within the skew limit of
+0.7 ns, with a design target of 0.4 ns. A + B leaves 1.2 ns under the 6.0 ns
+insertion limit.
+
+A clock net crosses the SRAM row only in a gap or an end block, on a repeater
+in its middle. One tree over both bands branched back and forth across the
+row, and the global router, which routes the clock after the signals, sent
+such nets round through other gaps and the channels.
 
 The SRAM clock pins are kept off the automatic macro tree and balanced by hand.
 Read data appear after the falling edge and are registered at the next rising
@@ -135,8 +141,8 @@ edge, so a late SRAM clock eats into that half cycle, and an early one shortens
 the partition-to-SRAM write path. A flat report lists the clock arrival at
 every flop and SRAM clock pin through both levels.
 
-``ring_clk`` has a small tree of its own from the left edge. Its latency is not
-matched to ``clk``.
+``ring_clk`` has two small trees of its own from the left edge, one on each
+side of the SRAM row. Its latency is not matched to ``clk``.
 
 Every FIFO entry has its own clock gate (``sky130_fd_sc_hd__sdlclkp`` behind
 ``rdo_clock_gate``), enabled when the entry is written or packed, 128 per

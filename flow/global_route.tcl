@@ -15,7 +15,15 @@ set congestion {}
 if { $::env(GRT_ALLOW_CONGESTION) eq "1" } {
   set congestion -allow_congestion
 }
-global_route -congestion_report_file $reports/congestion.rpt -verbose {*}$congestion
+
+# Give the nets of the worst paths first claim on the tracks, where a level
+# asks for it
+set critical {}
+if { $::env(GRT_CRITICAL_NETS_PCT) ne "" } {
+  estimate_parasitics -placement
+  set critical [list -critical_nets_percentage $::env(GRT_CRITICAL_NETS_PCT)]
+}
+global_route -congestion_report_file $reports/congestion.rpt -verbose {*}$congestion {*}$critical
 
 # Repair antennas with diodes beside the gates, ahead of the timing repairs
 # so that those count the diodes' load

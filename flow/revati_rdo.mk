@@ -91,6 +91,11 @@ export ROUTING_LAYER_ADJUSTMENTS = met1 0.3 met2 0.2 met3 0.1 met4 0.05 met5 0
 # strip and the corridor cross the SRAM row beside the middle gap, and the
 # detailed router, which sees every track, resolves them (runs/r10)
 export GRT_ALLOW_CONGESTION = 1
+# Signal nets across the SRAM row took detours of up to 3 mm round the full
+# gaps, and the worst paths, long enable and reset nets on chains of
+# repeaters, lost up to 3 ns there (runs/r10). The nets of the worst tenth
+# of the paths take precedence in the congestion iterations.
+export GRT_CRITICAL_NETS_PCT = 10
 export ANTENNA_RATIO_MARGIN = 30
 export DETAIL_ROUTE_ITERATIONS = 64
 export ANTENNA_ROUTE_ROUNDS = 3

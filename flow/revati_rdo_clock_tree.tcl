@@ -552,6 +552,60 @@ proc balance_register_tree { } {
   puts "clock_tree: $added buffers delay early branches of the register tree"
 }
 
+# Delay the earlier of the register trees below and above the SRAM row, with
+# delay buffers at its root, until their mean arrivals meet
+# The upper tree's root stands at the top of the middle gap, and its sinks
+# saw the clock 0.6 ns before the lower tree's.
+proc balance_register_trees { } {
+  global sram_master
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)]
+  set gap ""
+  for { set index 0 } { $index < 6 } { incr index } {
+    update_clock_estimates
+    set trees {}
+    set pins [register_clock_pins $::env(CLOCK_PORT)]
+    foreach inst [instances_of_master $sram_master] {
+      foreach pin {clk0 clk1} {
+        lappend pins [get_pins [$inst getName]/$pin]
+      }
+    }
+    foreach pin $pins {
+      set root [tree_root [sta::sta_to_db_pin $pin]]
+      dict lappend trees $root [get_property $pin arrival_max_rise]
+    }
+    if { [dict size $trees] < 2 } {
+      return
+    }
+    set means {}
+    dict for {root arrivals} $trees {
+      lappend means [list [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }] $root]
+    }
+    set means [lsort -real -index 0 $means]
+    lassign [lindex $means 0] early_mean early_root
+    set late_mean [lindex $means end 0]
+    set new_gap [expr { $late_mean - $early_mean }]
+    if { $gap ne "" && $new_gap >= $gap } {
+      remove_clock_buffer $buffer
+      update_clock_estimates
+      puts [format "clock_tree: register trees left %.3f ns apart, a %s more made it %.3f ns" \
+        $gap $::env(CTS_DELAY_BUFFER) $new_gap]
+      return
+    }
+    set gap $new_gap
+    if { $gap < 0.05 } {
+      break
+    }
+    lassign [$early_root getAvgXY] found x y
+    set buffer [add_clock_buffer [$early_root getNet] [list $early_root] $master $x $y \
+      register_tree_delay_$index]
+    puts [format "clock_tree: register tree below %s delayed, its mean %.3f ns against %.3f ns" \
+      [[$early_root getInst] getName] $early_mean $late_mean]
+  }
+  update_clock_estimates
+  puts [format "clock_tree: register trees %.3f ns apart" $gap]
+}
+
 # Hang each set-aside pin on a buffer of its own beside it, fed from the input
 # of the nearest leaf buffer of the register tree, so that the pin sees the
 # clock when that buffer's registers do
@@ -613,6 +667,7 @@ proc attach_clock_sinks { } {
   cross_sram_row_in_gaps
   repair_clock_slews
   balance_register_tree
+  balance_register_trees
   centre_clock_trees
 }
 
