@@ -30,6 +30,39 @@ foreach name $::env(FANOUT_TREE_NETS) {
   buffer_net_fanout_tree $name
 }
 
+# Build the same trees on other nets whose many loads lie far apart, where a
+# level asks for it
+# Repair buffers such a net in a chain along its route. The top's capture
+# enable of 134 configuration registers ran through 30 repeaters in series.
+if { $::env(FANOUT_TREE_MIN_LOADS) ne "" } {
+  set dbu [$block getDbUnitsPerMicron]
+  set wide {}
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] } {
+      continue
+    }
+    set loads [net_loads $net]
+    if { [llength $loads] < $::env(FANOUT_TREE_MIN_LOADS) } {
+      continue
+    }
+    if { [lsearch -exact [lmap load $loads { [[lindex $load 0] getMTerm] getSigType }] CLOCK] >= 0 } {
+      continue
+    }
+    set xs [lmap load $loads { lindex $load 1 }]
+    set ys [lmap load $loads { lindex $load 2 }]
+    set span [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+    if { $span >= $::env(FANOUT_TREE_MIN_SPAN) * $dbu } {
+      lappend wide $net
+    }
+  }
+  foreach net $wide {
+    build_fanout_tree $net [$net getName]
+  }
+  puts "place: [llength $wide] nets of $::env(FANOUT_TREE_MIN_LOADS) loads or more across\
+    $::env(FANOUT_TREE_MIN_SPAN) um or more on fanout trees"
+}
+
 # Fail on constraints that leave endpoints untimed
 estimate_parasitics -placement
 check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks \

@@ -35,7 +35,14 @@ FLOORPLAN_SETTINGS = CLOCK_PORT TAP_CELL TAP_DISTANCE PLACE_SITE SCAN_EXCLUDE SC
 
 # Power grid: met4 spines in the channels, met5 over the partitions
 export PDN_TCL = flow/revati_rdo/pdn.tcl
-PDN_SETTINGS = TAP_CELL
+# At 10 um the spines left the top grid about 1% of drop with 12 mW in each
+# partition and 8 mW in each SRAM
+export SPINE_WIDTH = 10.0
+# The rails join the spines through four columns of vias. Stacks as wide as
+# the spines took 52 of the 123 met2 tracks in each gap, where the nets across
+# the SRAM row run (runs/r10).
+export SPINE_VIA_COLUMNS = 4
+PDN_SETTINGS = TAP_CELL SPINE_WIDTH SPINE_VIA_COLUMNS
 
 # Placement and routing on met1 to met5
 # The density is given outright, because the core's utilization counts the
@@ -48,9 +55,12 @@ export REPAIR_MARGIN_PCT = 10
 export DETAIL_PLACE_MAX_DISPLACEMENT = 1500 1000
 export FANOUT_TREE_PORTS = scan_en
 export FANOUT_TREE_NETS = clk_rst_n ring_rst_sync_n
+export FANOUT_TREE_MIN_LOADS = 100
+export FANOUT_TREE_MIN_SPAN = 1000
 export PLACE_REPORT_TCL = flow/revati_rdo/place_report.tcl
 PLACE_SETTINGS = SIGNAL_LAYERS CLOCK_LAYERS PLACE_PAD_SITES REPAIR_MARGIN_PCT SCAN_CHAINS \
   TIE_CELL SIGNAL_WIRE_LAYERS CLOCK_WIRE_LAYERS FANOUT_TREE_PORTS SETUP_MARGIN \
+  FANOUT_TREE_MIN_LOADS FANOUT_TREE_MIN_SPAN \
   FANOUT_TREE_LEAF FANOUT_TREE_BRANCH FANOUT_TREE_BUFFER PORT_BUFFER_CELL HOLD_BUFFER_CELLS
 
 # Scan: four chains on the main clock, one on the ring clock

@@ -48,7 +48,7 @@ proc rc_rules { corner } {
 
 # Find a level's routed database, or its latest one where estimates are allowed
 proc level_database { level } {
-  set stages {6_final 5_route}
+  set stages {6_final 5_3_eco 5_route}
   if { [setting OWN_ESTIMATED 0] } {
     lappend stages 5_1_grt 4_cts
   }

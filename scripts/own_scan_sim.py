@@ -9,7 +9,7 @@ import subprocess
 import sys
 from pathlib import Path
 
-STAGES = ["6_final", "5_route"]
+STAGES = ["6_final", "5_3_eco", "5_route"]
 ESTIMATED_STAGES = ["5_1_grt", "4_cts", "3_place"]
 PARTITION = "rdo_quadrant"
 PARTITION_CHAINS = 8

@@ -14,7 +14,7 @@ passed=0
 failed=0
 
 newest_database() {
-    for stage in 6_final 5_route 5_1_grt 4_cts 3_place; do
+    for stage in 6_final 5_3_eco 5_route 5_1_grt 4_cts 3_place; do
         if [ -f "build/$1/$stage.odb" ]; then
             echo "build/$1/$stage.odb"
             return 0

@@ -9,7 +9,7 @@ set insertion_limit_ns 6.0
 set skew_limit_ns 0.7
 
 set partition_master rdo_quadrant
-set stages {6_final 5_route}
+set stages {6_final 5_3_eco 5_route}
 set utilization_tolerance_pct 5.0
 set corner_names [dict create slow ss_100C_1v60 fast ff_n40C_1v95]
 set timeout_s 1800

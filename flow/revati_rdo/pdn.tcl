@@ -58,9 +58,8 @@ add_pdn_stripe -grid core -layer met1 -width $rail_width -followpins
 # Spines on met4, a VPWR and VGND pair up each channel and SRAM gap and at
 # both ends, from the bottom edge of the die to the top edge
 # They carry the supply from the bottom edge across the SRAM row, which has
-# no other vertical metal above met3. At 10 um the top grid drops about 1%
-# with 12 mW in each partition and 8 mW in each SRAM.
-set spine_width 10.0
+# no other vertical metal above met3.
+set spine_width $::env(SPINE_WIDTH)
 set spine_spacing 2.0
 add_pdn_stripe -grid core -layer met4 -width $spine_width -spacing $spine_spacing \
   -pitch [on_grid $partition_pitch] \
@@ -93,7 +92,7 @@ foreach {bottom top} [list [$sram_box yMin] [$sram_box yMax] [$partition_box yMi
     -offset [on_grid [expr { double($bottom) / $dbu + $margin + $met5_width / 2 - $core_bottom }]] \
     -number_of_straps $count
 }
-add_pdn_connect -grid core -layers {met1 met4}
+add_pdn_connect -grid core -layers {met1 met4} -max_columns $::env(SPINE_VIA_COLUMNS)
 add_pdn_connect -grid core -layers {met4 met5}
 
 # Join the partitions' met4 supply pins and the SRAMs' met4 rings from met5
