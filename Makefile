@@ -151,7 +151,7 @@ cts: $(BUILD_DIR)/4_cts.odb
 grt: $(BUILD_DIR)/5_1_grt.odb
 route: $(BUILD_DIR)/5_route.odb
 eco: $(BUILD_DIR)/5_3_eco.odb
-finish: $(BUILD_DIR)/6_final.gds
+finish: $(BUILD_DIR)/6_final.gds $(REPORTS_DIR)/final.png
 
 # Macro views
 $(MACRO_DIR)/%.lef $(MACRO_DIR)/%.lib: scripts/sram_views.sh
@@ -246,7 +246,8 @@ $(BUILD_DIR)/stamps/eco: $(BUILD_DIR)/5_route.odb $(CONSTRAINTS) FORCE
 	  $(TOOL_VERSIONS)
 
 # Each round reads the last one's database and extracted wires, and the
-# first round that finds nothing to repair ends the stage
+# first round that finds nothing to repair ends the stage. With no rounds the
+# routed database passes unchanged.
 $(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/stamps/eco
 	rm -f $(BUILD_DIR)/5_3_eco.done $@
 	input=5_route; \
@@ -255,6 +256,7 @@ $(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/stamps/eco
 	  test -f $(BUILD_DIR)/5_3_eco.done && break; \
 	  input=5_3_eco; \
 	done
+	if [ $(ECO_ROUNDS) -eq 0 ]; then cp $(BUILD_DIR)/5_route.odb $@; fi
 	test -f $@
 
 # Fill, views and layout
@@ -273,12 +275,19 @@ $(BUILD_DIR)/klayout/$(notdir $(KLAYOUT_TECH)): $(KLAYOUT_TECH)
 	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(SC_LEF) $(MACRO_LEF_FILES),<lef-files>$(abspath $(lef))</lef-files>)|' \
 	  -e 's|<base-path>.*</base-path>|<base-path>$(abspath $(dir $@))</base-path>|' $< > $@
 
+# The GDS reader finds a relative cell GDS path from the DEF's folder, so
+# the partitions' layouts are given with absolute paths
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/klayout/$(notdir $(KLAYOUT_TECH)) \
   $(PARTITION_GDS_FILES)
 	$(RUN) 6_3_gds klayout -zz -r scripts/stream_gds.py \
 	  -rd def_file=$(BUILD_DIR)/6_final.def -rd gds=$@ \
 	  -rd tech=$(BUILD_DIR)/klayout/$(notdir $(KLAYOUT_TECH)) \
-	  -rd cell_gds="$(wildcard $(PLATFORM_DIR)/gds/*.gds) $(MACRO_GDS_FILES) $(PARTITION_GDS_FILES)"
+	  -rd cell_gds="$(wildcard $(PLATFORM_DIR)/gds/*.gds) $(MACRO_GDS_FILES) $(abspath $(PARTITION_GDS_FILES))"
+
+# Picture of the routed layout, the metal layers only
+$(REPORTS_DIR)/final.png: $(BUILD_DIR)/6_final.gds scripts/gds_image.py
+	$(RUN) 6_4_image klayout -zz -r scripts/gds_image.py -rd gds=$< -rd image=$@ \
+	  -rd layer_properties=$(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.lyp
 
 # Placed design against the floorplan and scan plan
 check_plan: $(BUILD_DIR)/3_place.odb

@@ -170,7 +170,7 @@ area at 50% utilization. The rows from the top edge down are:
      - from area, see Main sizes
      - Four partitions in R0, 39.56 um channels and margins at both ends
    * - Write strip
-     - 81.2 um
+     - 121.6 um
      - The bin writers and the configuration registers, under the
        partitions' output pins
    * - SRAM row
@@ -178,7 +178,7 @@ area at 50% utilization. The rows from the top edge down are:
      - Four SRAMs in MX, each centred under its partition. The gaps between
        them hold no cells. End blocks at both ends.
    * - Chain corridor
-     - 122.5 um
+     - 150.1 um
      - The readers, the merge, the timebase, the chain registers at both
        ends and the clock root at the centre
 
@@ -187,7 +187,10 @@ strip of 15 to 31 um the bin writers ran it at 50 to 64% utilization, and the
 narrow strips routed worse in trial global routes. Every bus of the top meets
 at the merge in the middle of the die, and with an 80 um corridor and a 60 um
 write strip the middle ran out of horizontal tracks and spilled over the
-SRAMs. At 122.5 and 81.2 um the placed top routes globally (run record r09).
+SRAMs (run record r09). With the clock tree built, about 430 nets cross the
+middle of the write strip and 520 the middle of the corridor, at about 3.6
+routing tracks per um of height, so the strips are 121.6 and 150.1 um high
+(run record r10).
 A net can cross the SRAM row below met5 only in a gap, so the gaps are kept
 free of cells for those nets.
 
@@ -252,7 +255,7 @@ Main sizes
 ----------
 
 The sizes below come from the routed partition and the placement of the top
-that routes (run records r05 and r09).
+that routes (run records r05 and r10).
 
 .. list-table:: Sizes from the routed partition and the placed top
    :header-rows: 1
@@ -270,15 +273,15 @@ that routes (run records r05 and r09).
    * - Die width
      - 4 x 700.1 + 3 x 39.56 + 2 x 39.56 = 2,998.3 um
    * - Die height
-     - 21.8 + 775.2 + 81.2 + 416.5 + 122.5 = about 1,417 um
+     - 21.8 + 775.2 + 121.6 + 416.5 + 150.1 = 1,485.1 um
    * - Aspect ratio
-     - about 2.1 to 1, against the periphery's 3 to 1
+     - 2.0 to 1, against the periphery's 3 to 1
    * - SRAM gaps, end blocks
      - 56.6 um, 48.1 um
    * - Channels
      - 39.56 um, under the 40 um limit
    * - Top cells
-     - about 185,000 um2 after placement (12,085 cells at synthesis, 11,551
+     - about 189,000 um2 after placement (12,085 cells at synthesis, 11,551
        without the buffers that the floorplan removes)
 
 The outline that the utilization targets give is derived as follows. The
@@ -287,15 +290,15 @@ die is at least as tall as a partition and an SRAM stacked (775.2 + 416.5 =
 1. A 3 to 1 outline of this width is 999 um high. With the plan's strips (15,
 15 and 40 um) that leaves the partition 512 um, which holds its routed cells
 only at 71% utilization. The plan therefore keeps 50% in the partitions and
-reports the aspect ratio. With 45% in the top's free area, the 185,000 um2 of
-top cells need 411,000 um2 of free area. The die is then 2,170,800 um2 of
-partitions, 1,138,200 um2 of SRAMs and 411,000 um2 of free area, 3,720,000
-um2 in all, or 2,998 x 1,241 um (2.4 to 1) at the width above.
+reports the aspect ratio. With 45% in the top's free area, the 189,000 um2 of
+top cells need 420,000 um2 of free area. The die is then 2,170,800 um2 of
+partitions, 1,138,200 um2 of SRAMs and 420,000 um2 of free area, 3,729,000
+um2 in all, or 2,998 x 1,244 um (2.4 to 1) at the width above.
 
 The outline that routes is taller. Its strips are sized for the buses that
-meet at the merge (see Floorplan), so the placed top has 788,000 um2 of free
-rows outside the channels and fills 23.5% of them. Neither 45% nor 3 to 1 is
-met, and both are listed as open.
+meet at the merge (see Floorplan), so the placed top has 992,000 um2 of free
+rows outside the channels and fills 19.0% of them (189,000 um2 of cells,
+run record r10). Neither 45% nor 3 to 1 is met, and both are listed as open.
 
 Utilization is checked in each region that holds logic (strips, corridor, end
 blocks, gaps) as well as over the whole free area.
@@ -312,7 +315,10 @@ met4 ring. Supply enters from the backbone along the bottom edge.
 The 3% static drop per rail is shared as 1% inside the partition and 2% in the
 top grid, with 8 mW in each SRAM. The SRAMs' own ring edges alone would cost
 about 0.7% of the top's 2% before any logic current, so the gap straps are
-sized from the current drawn above the SRAM row.
+sized from the current drawn above the SRAM row. Each gap and end block holds
+a pair of 10 um spines. The rails join a spine through four columns of vias
+only, so that the met2 tracks under the spines stay free for the nets that
+cross the SRAM row.
 
 Scan
 ====

@@ -107,3 +107,13 @@ first column. Slack figures are in ns at the slow corner for setup and the fast 
      - 171 (from 31,531)
      - not routed
      - 186,200 (top's own cells)
+   * - r10_top_clock_and_routing.rst
+     - eab1c17 to 6923122
+     - revati_rdo
+     - clock tree, global and detailed route
+     - -0.103 (CTS estimate), -1.48 (global route estimate)
+     - -134.3 (global route estimate)
+     - +0.105 (CTS estimate)
+     - 0 (from 488)
+     - see the record
+     - 189,100 (top's own cells, placed)

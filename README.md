@@ -7,10 +7,10 @@ into the daisy chain that runs through the segments to the readout end, at one w
 An 8-bit register ring on its own clock holds the configuration. The block is built in sky130hd at
 75 MHz as four copies of one hardened quadrant partition (`rdo_quadrant`) and a top level (`revati_rdo`).
 
-![Placed top level](runs/images/revati_rdo_place.png)
+![Routed top level](runs/images/revati_rdo_route.png)
 
-The placed top level: the four partitions (blank, top row) over the four SRAMs, with the top's logic in
-the strips, the SRAM gaps and the corridor. Blue cells are flip-flops and green ones buffers.
+The routed top level (metal only): the four partitions in the top row over the four SRAMs, with the
+top's logic in the write strip between them and the chain corridor along the bottom edge.
 
 The specification is in `doc/` (start with `doc/interface.rst` and `doc/plan.rst`). Run records are in
 `runs/`, and open items with their figures in `signoff/pending`.
@@ -22,30 +22,38 @@ figure marked *estimate* rests on an unrouted database, ideal clocks or the SRAM
 
 | Target (specification) | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Sign-off, partition `rdo_quadrant` | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run signoff/rdo_quadrant.toml --record`, commit cd41b07 ([r05](runs/r05_quadrant_closed.rst)) | closed |
-| Sign-off, top `revati_rdo` | SIGNOFF PASS | not run: the top is placed with its clock tree, but not routed | | open |
-| Setup at ss, 1.60 V, 100 C, 5% OCV, 13.333 ns | slack >= 0 | partition +0.820 ns (extracted); top -0.001 ns after its clock tree (*estimate*, placement wires) | r05; `make cts LEVEL=revati_rdo`, commit 1f65663 | partition closed, top open |
-| Hold at the fast corner | slack >= 0 | partition +0.080 ns; top +0.103 ns after its tree (*estimate*) | r05; commit 1f65663 | partition closed, top open |
-| Placed timing at the slow corner | within 5% of the period (-0.67 ns) | partition +1.40 ns; top -0.173 ns | `make place`, commits cd41b07 and 1f65663 | met |
+| Sign-off, partition `rdo_quadrant` | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run signoff/rdo_quadrant.toml --record`, rebuilt from scratch, commit eab1c17 ([r10](runs/r10_top_clock_and_routing.rst)) | closed |
+| Sign-off, top `revati_rdo` | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical and antenna fail; 10 checks pass, and 15 more (DRC, LVS, equivalence, crossings, gate-level simulation, IR drop, clocks among them) failed only on rows of `signoff/pending` written before the top was routed, since removed | `signoff run signoff/revati_rdo.toml --record` on the routed top of commit 90478a3 ([r10](runs/r10_top_clock_and_routing.rst)), finish stage by hand | open |
+| Setup at ss, 1.60 V, 100 C, 5% OCV, 13.333 ns | slack >= 0 | partition +0.820 ns (extracted); top -1.991 ns (extracted, 448 endpoints) | r10 | partition closed, top open |
+| Hold at the fast corner | slack >= 0 | partition +0.080 ns; top +0.104 ns | r10 | partition closed, top open |
+| Flat timing through both levels | slack >= 0 | setup -1.974 ns at ss, hold +0.089 ns at ff, in `func` and `shift`; the top's own run reads 0.017 ns worse | `scripts/own_flat_timing.tcl` | open |
 | Chain throughput | 2.4 Gb/s | 2.4001 Gb/s | bench `+test=workload`, commit 35db900 | closed |
 | Chain latency | 4 cycles | 4 (2 without bypass) | bench, largest over all runs | closed |
 | First local word after the upstream trailer | 5 cycles | 4 (2 without bypass) | bench | closed |
 | Burst of 32 x FIFO_DEPTH hits, hits lost | 0 | 0 | bench `+test=burst` | closed |
-| Clock insertion, flop and SRAM pins, both levels | 6.0 ns | 4.51 ns at ss (*estimate*: partition view plus top tree on placement wires); partition alone 2.79 ns | `make cts LEVEL=revati_rdo` ([r08](runs/r08_top_cts_grt.rst)), commit 1f65663 | open until routed and timed flat |
-| Clock skew, whole domain | 0.7 ns | 0.51 ns at ss (*estimate*, as above); partition alone 0.44 ns | same | open until routed and timed flat |
-| Hold buffers | under 8% of cell area | partition 2.0%; top 88 buffers after its tree | `scripts/own_targets.tcl` on the partition, commit cd41b07 | closed in the partition |
+| Clock insertion, flop and SRAM pins, both levels | 6.0 ns | 4.61 ns at ss (*estimate*: partition view plus the top's tree on placement wires, commit 6923122); routed, flat: 5.128 ns at ss, 1.877 ns at ff (`build/handoff/flat_clock_slow.rpt`) | `reports/cts_arrivals.txt`, r10 | open until timed flat on the routed top |
+| Clock skew, whole domain | 0.7 ns | 0.48 ns at ss (*estimate*, as above); routed, flat: 0.768 ns at ss (SRAM clk1 pins 4.36 ns earliest), `ring_clk` 0.992 ns | r10 | open until timed flat on the routed top |
+| Hold buffers | under 8% of cell area | partition 2.0%; top 0.35%, flat 1.76% | `scripts/own_targets.tcl`, r10 | met |
 | Utilization, partitions | 50% | 49.8% | partition sign-off | closed |
-| Utilization, top's free area | 45% | 31.5% without channels; 6.6% to 63.1% by region | `make place LEVEL=revati_rdo`, commit 1f65663 | open |
+| Utilization, top's free area | 45% | 18.9% after routing (every region under 45%) | `scripts/own_targets.tcl`, r10 | open |
 | Channels between partitions | at most 40 um | 39.56 um | top floorplan | met |
-| Static IR drop, both levels added | 3% per rail | partition 0.03%; top not run (grid estimate 1.14%) | partition sign-off | open (top) |
+| Static IR drop, both levels added | 3% per rail | partition 0.03%; top 1.41%, both levels 1.44% (VPWR) and 1.33% (VGND) | `scripts/own_ir_sum.py` on both sign-off runs, r10 | met |
 | Partition cells (estimate 16,000) | FIFO_DEPTH 4 to 12 | 16,531 at FIFO_DEPTH 4 | synthesis ([r01](runs/r01_fifo_depth.rst)) | set |
-| Top's own cells (estimate 14,000) | | 12,121 | synthesis | recorded |
-| Outline, about 3 to 1 | 3 to 1 | 2,998 x 1,355 um, 2.2 to 1 | top floorplan on the routed partition (`doc/plan.rst`, Main sizes) | open |
-| Top global route | no overflow | 33,444 after the clock tree (31,531 at placement) | [r08](runs/r08_top_cts_grt.rst), [r07](runs/r07_top_congestion.rst) | open |
+| Top's own cells (estimate 14,000) | | 12,085 at synthesis | synthesis | recorded |
+| Outline, about 3 to 1 | 3 to 1 | 2,998 x 1,485 um, 2.0 to 1 | top floorplan (`doc/plan.rst`, Main sizes) | open |
+| Top global route | no overflow | 0 after the clock tree (64 before the spine vias were narrowed) | r10 | met |
 | Scan shift, partition | every chain flushes | 8 chains of 677 to 678 flops flush intact | `scripts/own_scan_sim.py rdo_quadrant`, commit cd41b07 | closed in the partition |
+| Scan shift, top | every chain flushes | 37 chains (32 partition chains through the top, 4 `clk` chains, 1 `ring_clk` chain) flush intact, 77 items | `scripts/own_scan_sim.py revati_rdo` on the routed netlist, r10 | met |
 | Four-state simulation | no unknown control output after reset | 0 unknown samples of 4,752 | `scripts/own_xprop.py` in CI | closed |
 | Mutants | 26 of 30, 14 of 20 | top 28/30 and 20/20; partition 28/30 and 19/20 | `signoff --only mutants` | closed |
-| Coverage | 90% lines and branches | top 99.6% and 98.4%; partition 100% and 100% | `signoff --only coverage` | measured; the RTL is not frozen yet |
+| Coverage | 90% lines and branches | top 99.6% and 98.4%; partition 100% and 100% | `signoff --only coverage` | closed |
+
+The routed top of r10 was built by make from commit 90478a3 through detailed routing. Its routed
+timing repair stage was not run (each round takes one more detailed route), and the finish stage (fill,
+views, GDS) was run by hand with the flow's own scripts, passing over the finish stage's antenna gate for
+12 nets, which sign-off then lists. Commit 6923122 narrows the spines' via stacks and builds fanout trees
+on wide nets; with it the top's global route has no overflow and reads WNS -1.48 ns against -2.13 ns, but
+it was not routed in detail in time. `make signoff` from a clean checkout was last run at commit e4c5a2a.
 
 Five mutants survive the bench: partition 3 and 98 (`active` stuck at 1), 15 (`pending_valid` never
 reset), and top 6 (an entry's clock gate on the inverted clock) and 26 (`bin_age < 4` read as `< 5`).
@@ -66,7 +74,7 @@ named in its commit message. CI checks the coverage from the freeze on.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command (CI runs it through `.ci/run`): sign-off's lock, design, bench, mutant and coverage checks, the partition through placement with the plan check, and `signoff --early` on both levels |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` with `LEVEL=rdo_quadrant` or `LEVEL=revati_rdo` | One stage of the flow, with a database saved after each |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `finish` with `LEVEL=rdo_quadrant` or `LEVEL=revati_rdo` | One stage of the flow, with a database saved after each |
 | `make signoff` | Every level from a clean checkout to GDS, then `signoff run` on each level and the project's own checks |
 | `make model` | The Murphi models of bin ownership and slot order (outside CI) |
 | `python3 model/test_model.py` | Self-checks of the cycle-accurate reference model |
