@@ -6,6 +6,17 @@ scratch with ``make LEVEL=rdo_quadrant NUM_THREADS=8 finish``, and the top
 with ``make LEVEL=revati_rdo NUM_THREADS=8``, each stage from the last
 one's database.
 
+Clean rebuild at e4c5a2a
+------------------------
+
+``make signoff`` ran once from a clean clone of commit ``e4c5a2a``, before
+this record's changes. The partition was rebuilt from scratch and signed off
+with the figures of r05 (SIGNOFF PASS). The top stopped in global routing
+(GRT-0116, overflow), since that commit did not yet let the global route
+leave overflow to the detailed router, so the top's sign-off, flat timing
+and IR sum failed for want of a routed top. The scan flush of both levels
+and the four-state simulation passed. It has not been run again since.
+
 Partition patches lost in extraction
 ------------------------------------
 
