@@ -65,6 +65,8 @@ export GRT_REPAIR_ROUNDS = 1
 export GRT_ALLOW_CONGESTION =
 export ECO_ROUNDS = 2
 export GRT_CRITICAL_NETS_PCT =
+export ANTENNA_BUFFER_RATIO =
+export ANTENNA_BUFFER_CELLS = sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16
 export CTS_GATE_BUFFER =
 export CTS_GATE_FANOUT = 16
 export CTS_DELAY_BUFFER = sky130_fd_sc_hd__clkbuf_8
@@ -256,7 +258,10 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/stamps/cts
 $(BUILD_DIR)/stamps/grt: $(BUILD_DIR)/4_cts.odb $(CONSTRAINTS) FORCE
 	@$(STAMP) $@ flow/global_route.tcl $(OPENROAD_SCRIPTS) $< $(CONSTRAINTS) \
 	  $(call settings,$(COMMON_SETTINGS) $(ROUTE_SETTINGS)) \
-	  $(call given_settings,GRT_ALLOW_CONGESTION GRT_CRITICAL_NETS_PCT) $(TOOL_VERSIONS)
+	  $(call given_settings,GRT_ALLOW_CONGESTION GRT_CRITICAL_NETS_PCT) \
+	  $(if $(ANTENNA_BUFFER_RATIO),flow/antenna_buffers.tcl \
+	    $(call given_settings,ANTENNA_BUFFER_RATIO ANTENNA_BUFFER_CELLS DETAIL_PLACE_MAX_DISPLACEMENT)) \
+	  $(TOOL_VERSIONS)
 
 $(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/stamps/grt
 	$(RUN) 5_1_grt $(OPENROAD) flow/global_route.tcl

@@ -26,7 +26,12 @@ set_output_delay {*}$outside -max 5.5 [get_ports {col_ready[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {col_ready[*]}]
 
 # Timestamp, masks and the synchronized reset from the top
-set_input_delay {*}$outside -max 3.0 [get_ports {ts[*] col_mask[*] rst_n}]
+# The timestamp crosses up to 1.8 mm from the timebase in the middle gap, and
+# reaches the outer partitions up to 4.5 ns after the mean clock arrival. The
+# reset's buffer tree reaches them after up to 7.0 ns, at asynchronous pins only.
+set_input_delay {*}$outside -max 5.0 [get_ports {ts[*]}]
+set_input_delay {*}$outside -max 3.0 [get_ports {col_mask[*]}]
+set_input_delay {*}$outside -max 7.5 [get_ports {rst_n}]
 set_input_delay {*}$outside -min 0.0 [get_ports {ts[*] col_mask[*] rst_n}]
 
 # Hit words to the top's bin writer

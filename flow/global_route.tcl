@@ -11,6 +11,18 @@ foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+
+# Put buffers beside the small gates at the ends of long nets, where a level
+# asks for it
+if { $::env(ANTENNA_BUFFER_RATIO) ne "" } {
+  source flow/antenna_buffers.tcl
+  set displacement {}
+  if { $::env(DETAIL_PLACE_MAX_DISPLACEMENT) ne "" } {
+    set displacement [list -max_displacement $::env(DETAIL_PLACE_MAX_DISPLACEMENT)]
+  }
+  detailed_placement {*}$displacement
+}
+
 set congestion {}
 if { $::env(GRT_ALLOW_CONGESTION) eq "1" } {
   set congestion -allow_congestion

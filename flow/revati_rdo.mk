@@ -133,6 +133,11 @@ export GRT_ALLOW_CONGESTION = 1
 # repeaters, lost up to 3 ns there (runs/r10). The nets of the worst tenth
 # of the paths take precedence in the congestion iterations.
 export GRT_CRITICAL_NETS_PCT = 10
+# Buffers beside the small gates at the ends of long nets. Beyond 2,000 um
+# of distance per um2 of gate, a run on met3 or met4 needs more than four
+# diodes, and the nets that two repair rounds left were all beyond 3,000
+# (runs/r13).
+export ANTENNA_BUFFER_RATIO = 2000
 # Antenna repair at the top takes no ratio margin. With 30% the first round
 # put 1,542 diodes into the middle gap and the router stalled at 286
 # violations; with none it put 1,061, routed clean and left 54 nets of 329,

@@ -41,10 +41,19 @@ output_ns = [0.0, 5.5]
 name = ["hit_valid", "hit_word", "hit_bin"]
 output_ns = [0.0, 2.5]
 
-# Timestamp, masks and reset: launched by top registers across the corridor
+# Timestamp, masks and reset: launched by top registers, the timestamp from the
+# timebase in the middle gap up to 1.8 mm away, the reset through its buffer tree
 [[timing.port]]
-name = ["ts", "col_mask", "rst_n"]
+name = ["ts"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["col_mask"]
 input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["rst_n"]
+input_ns = [0.0, 7.5]
 
 # Scan ports: the top's half period plus 2 ns of the top's wire at 25 MHz
 [[timing.port]]
