@@ -1,5 +1,6 @@
 #!/bin/sh
 # Full rebuild and sign-off of every level
+# Each level's sign-off run writes its figures to runs/signoff.csv.
 set -u
 
 # Start every level from its own settings, not from a calling make's
@@ -27,11 +28,11 @@ step() {
 
 # Build the partition to GDS and its views, then sign it off
 step build_rdo_quadrant make LEVEL=rdo_quadrant NUM_THREADS="$threads" finish
-step signoff_rdo_quadrant signoff run signoff/rdo_quadrant.toml -j "$threads"
+step signoff_rdo_quadrant signoff run signoff/rdo_quadrant.toml -j "$threads" --record
 
 # Build the top from the partition's views, then sign it off
 step build_revati_rdo make LEVEL=revati_rdo NUM_THREADS="$threads" finish
-step signoff_revati_rdo signoff run signoff/revati_rdo.toml -j "$threads"
+step signoff_revati_rdo signoff run signoff/revati_rdo.toml -j "$threads" --record
 
 # Run the project's own checks of the targets that sign-off does not measure
 step own_scan_rdo_quadrant python3 scripts/own_scan_sim.py rdo_quadrant
