@@ -276,16 +276,15 @@ utilization and floorplan checks.
        show 2.4 to 3.2 ns per mm on the repeated wires of r12. ``rst_n`` is
        in the same position.
      - High
-     - No change yet. The wire rates of r12 came from repeaters strung
-       every 90 um on congested met1 and met2; the routed top gives the real
-       arrival at each partition's ``ts`` and ``rst_n`` pins, which is held
-       against the budget. Should it exceed 3.0 ns, the budget is split
-       again (the partition side has 9.9 ns) or a copy of ``ts`` is
-       registered beside each writer.
-     - Confirmed at global route (run record r13): ``ts`` arrives 2.37 to
-       4.16 ns and ``rst_n`` 5.84 to 6.59 ns after the mean clock, against
-       3.0 ns, while timing through the partitions' views passes. Open until
-       the budgets are set again and flat timing passes on the routed top
+     - The budgets are split again from the arrivals on the placed top.
+       ``ts`` arrives 2.37 to 4.16 ns after the mean clock at global route in
+       r13 and up to 4.5 ns in r14, where a buffer stands beside each
+       partition pin, and ``rst_n`` up to 7.0 ns. The partition's input
+       delays become 5.0 ns for ``ts`` and 7.5 ns for ``rst_n``, and the
+       partition is closed for them. A registered copy of ``ts`` beside each
+       writer was not taken, since it would shift every tag by a cycle.
+     - The partition's sign-off at the new budgets and flat timing through
+       both levels at ss (run record r14)
    * - R20
      - A dead segment N-1 has no feedthrough, so segment N's ``byp_in`` is
        driven over N-1 by a chip-level wire. A register-free path through

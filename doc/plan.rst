@@ -445,8 +445,15 @@ Budgets
      - 5.5 ns input and output delay, 4.7 ns plus the top's buffer and wire
    * - Partition ``hit_*`` (first cut)
      - 2.5 ns output delay, for the top's wire to the write register
-   * - Partition ``ts``, ``col_mask``, ``rst_n``
+   * - Partition ``ts``
+     - 5.0 ns input delay, for up to 1.8 mm of repeated wire from the
+       timebase in the middle gap to the outer partitions (4.5 ns at global
+       route)
+   * - Partition ``col_mask``
      - 3.0 ns input delay
+   * - Partition ``rst_n``
+     - 7.5 ns input delay, for the reset's buffer tree across the die
+       (7.0 ns at global route), which reaches asynchronous pins only
    * - Latency
      - Upstream word at most 4 cycles from the left edge to the right edge.
        First local word at most 5 cycles after the upstream trailer. The
