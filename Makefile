@@ -270,8 +270,14 @@ $(BUILD_DIR)/stamps/route: $(BUILD_DIR)/5_1_grt.odb FORCE
 	@$(STAMP) $@ flow/detail_route.tcl $(OPENROAD_SCRIPTS) $< \
 	  $(call settings,$(COMMON_SETTINGS) $(ROUTE_SETTINGS)) $(TOOL_VERSIONS)
 
+# The first route, then each antenna repair round in a session of its own;
+# the last round also writes the stage's database and reports
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/stamps/route
-	$(RUN) 5_2_route $(OPENROAD) flow/detail_route.tcl
+	rm -f $@
+	for round in $$(seq 0 $(ANTENNA_ROUTE_ROUNDS)); do \
+	  ROUTE_ROUND=$$round $(RUN) 5_2_route_$$round $(OPENROAD) flow/detail_route.tcl || exit 1; \
+	done
+	test -f $@
 
 # Timing repair on the extracted routes
 $(BUILD_DIR)/stamps/eco: $(BUILD_DIR)/5_route.odb $(CONSTRAINTS) FORCE

@@ -1,19 +1,36 @@
-# Detailed route
+# Detailed route, or one round of antenna repair
 source scripts/open_design.tcl
 
 read_corners
-read_db $::env(BUILD_DIR)/5_1_grt.odb
+set round $::env(ROUTE_ROUND)
+set last_round $::env(ANTENNA_ROUTE_ROUNDS)
 set reports $::env(REPORTS_DIR)
+if { $round == 0 } {
+  read_db $::env(BUILD_DIR)/5_1_grt.odb
+} else {
+  read_db $::env(BUILD_DIR)/5_2_route_[expr { $round - 1 }].odb
+}
 
 # Route on the level's layers
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set route_args [list -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1]
-detailed_route -output_drc $reports/route_drc.rpt {*}$route_args
+if { $round == 0 } {
+  detailed_route -output_drc $reports/route_drc.rpt {*}$route_args
+}
 
-# Repair the antennas that the final wires still break, and route again
-for { set round 1 } { $round <= $::env(ANTENNA_ROUTE_ROUNDS) && [check_antennas] > 0 } { incr round } {
+# Repair the antennas that the wires still break, and route again
+# Each round reads the last one's database in a session of its own. Run in
+# the session of the first route, the router began the round from the first
+# route's state and took ten times as long to converge.
+set antennas [check_antennas]
+puts "detail_route: round $round starts with $antennas antenna nets"
+if { $round > 0 && $antennas > 0 } {
   repair_antennas -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
   detailed_route -output_drc $reports/route_drc.rpt {*}$route_args
+}
+write_db $::env(BUILD_DIR)/5_2_route_$round.odb
+if { $round < $last_round } {
+  exit
 }
 check_antennas -report_file $reports/route_antennas.rpt
 write_db $::env(BUILD_DIR)/5_route.odb
