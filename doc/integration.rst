@@ -478,7 +478,11 @@ These figures will be measured again on the final floorplan.
 Six groups take more on the top's side than their delay. ``ts`` takes
 4.16 ns of its 3.0 ns, and its paths into the arbiter's request registers miss
 setup by 0.031 ns at ss in flat timing, although the partition's own sign-off
-passes them. ``hit_valid`` also feeds the merge's count of held words in the
+passes them. On the 2.99 to 1 floorplan ``ts`` arrives up to 4.5 ns and
+``rst_n`` up to 7.0 ns after the mean clock at global route, so their delays
+are now 5.0 and 7.5 ns, and the partition is closed for them (run record
+r14). The table keeps the delays and slacks of r10 until the top on that
+floorplan is timed flat. ``hit_valid`` also feeds the merge's count of held words in the
 middle of the corridor, a path that takes 11.6 ns on the top's side. The 2.5 ns
 was meant for the wire to the bin writer, and because the partition's side is a
 register output, flat timing still leaves 0.53 ns. ``rst_n`` takes 4.68 ns

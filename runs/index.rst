@@ -257,3 +257,43 @@ first column. Slack figures are in ns at the slow corner for setup and the fast 
      - 0
      - not routed
      - 198,600 (placed)
+   * - r14_antenna_buffers_and_budgets.rst (antenna buffers)
+     - 433431d
+     - revati_rdo
+     - detailed route: first route clean, 245 antenna nets; repair round in the first route's session stopped at 1,304
+     - +0.135 (estimate, global route)
+     - 0
+     - -0.012
+     - 0
+     - 0 before antenna repair; 1,304 when stopped
+     - 210,200 (global route)
+   * - r14_antenna_buffers_and_budgets.rst (rounds in own sessions)
+     - ed07ad9, partition of 2cffbd9
+     - revati_rdo
+     - first antenna round in a session of its own, stopped at 45
+     - +0.135 (estimate, global route)
+     - 0
+     - -0.012
+     - 0
+     - 45 when stopped
+     - 210,200 (global route)
+   * - r14_antenna_buffers_and_budgets.rst (partition)
+     - ed07ad9, clean checkout
+     - rdo_quadrant
+     - sign-off, SIGNOFF PASS (27 checks), ts 5.0 ns and rst_n 7.5 ns
+     - +0.427
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 254,170
+   * - r14_antenna_buffers_and_budgets.rst (clean checkout, top)
+     - ed07ad9, clean checkout
+     - revati_rdo
+     - first detailed route, stopped at 591 after 14 passes
+     - -5.504 (estimate, global route)
+     - -20.1
+     - -0.044
+     - 43
+     - 591 when stopped
+     - 210,600 (global route)

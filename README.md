@@ -12,7 +12,7 @@ An 8-bit register ring on its own clock holds the configuration. The block is bu
 The top level on its 3,674.9 x 1,229.4 um floorplan (2.99 to 1, r13), cells shown after its first detailed
 route: the four partitions in the top row over the four SRAMs, the merge and the chain's registers in the
 middle gap, and the top's other logic in the write strip and the chain corridor. That route ended clean,
-and its antenna repair has not yet converged, so this top is not yet fully routed. The last fully routed
+and its antenna repair has not yet been carried through, so this top is not yet fully routed (r14). The last fully routed
 top, of r10 on the previous 2.0 to 1 floorplan, is in `runs/images/revati_rdo_route.png`.
 
 The specification is in `doc/` (start with `doc/interface.rst` and `doc/plan.rst`). Run records are in
@@ -25,10 +25,10 @@ figure marked *estimate* rests on an unrouted database, ideal clocks or the SRAM
 
 | Target (specification) | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Sign-off, partition `rdo_quadrant` | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on the 869.86 x 622.88 um outline; also from a clean checkout in `make signoff` at commit 4229865 | `signoff run signoff/rdo_quadrant.toml --record`, commit 2cffbd9 ([r13](runs/r13_wide_partition_middle_gap.rst)) | closed |
-| Sign-off, top `revati_rdo` | SIGNOFF PASS | not run on the 2.99 to 1 floorplan, whose antenna repair has not converged (r13). On the 2.0 to 1 top of r10: SIGNOFF FAIL on slack, electrical and antenna | r10, r13 | open |
-| Setup at ss, 1.60 V, 100 C, 5% OCV, 13.333 ns | slack >= 0 | partition +0.673 ns (extracted, sign-off, r13); top on the 2.99 to 1 floorplan +0.647 ns at global route (*estimate*, make, commit c301c40); top -1.991 ns extracted on the previous floorplan (r10) | r10, r13 | partition closed, top open |
-| Hold at the fast corner | slack >= 0 | partition +0.081 ns (r13); top +0.034 ns at global route (*estimate*, r13), +0.104 ns extracted on the previous floorplan (r10) | r10, r13 | partition closed, top open |
+| Sign-off, partition `rdo_quadrant` | SIGNOFF PASS | SIGNOFF PASS, 27 checks, on the 869.86 x 622.88 um outline with the `ts` and `rst_n` budgets of r14, from a clean checkout in `make signoff` | `make signoff`, commit ed07ad9 ([r14](runs/r14_antenna_buffers_and_budgets.rst)) | closed |
+| Sign-off, top `revati_rdo` | SIGNOFF PASS | not run on the 2.99 to 1 floorplan: the clean-checkout run of ed07ad9 was still in its first detailed route when it was stopped (r14). On the 2.0 to 1 top of r10: SIGNOFF FAIL on slack, electrical and antenna | r10, r14 | open |
+| Setup at ss, 1.60 V, 100 C, 5% OCV, 13.333 ns | slack >= 0 | partition +0.427 ns (extracted, sign-off, commit ed07ad9, r14); top on the 2.99 to 1 floorplan -5.504 ns at global route with the partition of r14 (*estimate*, 43 overflows, clean checkout of ed07ad9), +0.135 ns with the partition of r13 (*estimate*, 0 overflows, commit 433431d); top -1.991 ns extracted on the previous floorplan (r10) | r10, r14 | partition closed, top open |
+| Hold at the fast corner | slack >= 0 | partition +0.079 ns (sign-off, commit ed07ad9, r14); top -0.044 ns at global route (*estimate*, clean checkout of ed07ad9, r14), +0.104 ns extracted on the previous floorplan (r10) | r10, r14 | partition closed, top open |
 | Flat timing through both levels | slack >= 0 | setup -1.974 ns at ss, hold +0.089 ns at ff, in `func` and `shift`; the top's own run reads 0.017 ns worse | `scripts/own_flat_timing.tcl` | open |
 | Chain throughput | 2.4 Gb/s | 2.4001 Gb/s | bench `+test=workload`, commit 35db900 | closed |
 | Chain latency | 4 cycles | 4 (2 without bypass) | bench, largest over all runs | closed |
@@ -43,8 +43,8 @@ figure marked *estimate* rests on an unrouted database, ideal clocks or the SRAM
 | Static IR drop, both levels added | 3% per rail | partition 0.03%; top 1.41%, both levels 1.44% (VPWR) and 1.33% (VGND) | `scripts/own_ir_sum.py` on both sign-off runs, r10 | met |
 | Partition cells (estimate 16,000) | FIFO_DEPTH 4 to 12 | 16,531 at FIFO_DEPTH 4 | synthesis ([r01](runs/r01_fifo_depth.rst)) | set |
 | Top's own cells (estimate 14,000) | | 12,085 at synthesis | synthesis | recorded |
-| Outline, about 3 to 1 | 3 to 1 | 3,674.9 x 1,229.4 um, 2.99 to 1, with the partition widened to 869.86 um (r13); globally routed with no overflow, first detailed route clean, antenna repair open. The routed top of r10 is 2,998 x 1,485 um, 2.0 to 1 | top floorplan, r13 | open |
-| Top global route | no overflow | 0 overflows on the 2.99 to 1 floorplan (make, commit c301c40, r13); 460 on the 2.85 to 1 floorplan of r12 | r12, r13 | met |
+| Outline, about 3 to 1 | 3 to 1 | 3,674.9 x 1,229.4 um, 2.99 to 1, with the partition widened to 869.86 um (r13); first detailed route clean and the first antenna round down to 45 violations when stopped (r14), not yet fully routed. The routed top of r10 is 2,998 x 1,485 um, 2.0 to 1 | top floorplan, r13, r14 | open |
+| Top global route | no overflow | 43 overflows (met3 18, met4 24, met2 1) with the partition of r14 (clean checkout of ed07ad9); 0 with the partition of r13 (commits c301c40 and 433431d); 460 on the 2.85 to 1 floorplan of r12 | r12, r13, r14 | open |
 | Scan shift, partition | every chain flushes | 8 chains of 677 to 678 flops flush intact | `scripts/own_scan_sim.py rdo_quadrant`, commit cd41b07 | closed in the partition |
 | Scan shift, top | every chain flushes | 37 chains (32 partition chains through the top, 4 `clk` chains, 1 `ring_clk` chain) flush intact, 77 items | `scripts/own_scan_sim.py revati_rdo` on the routed netlist, r10 | met |
 | Four-state simulation | no unknown control output after reset | 0 unknown samples of 4,752 | `scripts/own_xprop.py` in CI | closed |
@@ -56,16 +56,20 @@ that route, and signed off again (r13). On that outline (3,674.9 x 1,229.4 um, 2
 timebase and the chain's input, delay and output registers are held together in the middle SRAM gap, and
 the port budgets carry the wires to the left and right edges. Placed freely, the output registers had
 gone to the right edge, and the merge's select crossed half the die to them in one cycle (-5.73 ns). With
-the anchor the top reaches global route with no overflow and +0.65 ns estimated setup, and eight rounds of
-early-branch delay bring its clock within 0.365 ns over the whole domain at the tree stage (r13). Its
-first detailed route ends clean, but 329 nets then break the antenna rule, and the repair round's diodes
-kept the router from converging in the middle gap, where most of them land. Without the repair's 30% ratio
-margin, two rounds route clean in scratch and leave 29 nets, on partition pins, scan inputs on met5 and
-two SRAM pins, and the top now repairs with no margin. A limit of 300 um on
-wires between repeaters made both figures worse and was taken back. The top therefore has no sign-off run
-on this floorplan, and the last routed top is that of r10, on the previous 2.0 to 1 floorplan. `make
-signoff` from a clean checkout rebuilt and signed off the partition at commit 4229865 and was stopped in
-the top's antenna repair.
+the anchor the top reaches global route with no overflow, and eight rounds of early-branch delay bring its
+clock within 0.365 ns over the whole domain at the tree stage (r13). Its first detailed route ends clean.
+
+The antenna nets that diodes cannot repair, long nets into partition pins, SRAM pins and flip-flop inputs,
+now end on a buffer with a large gate, which the global-route stage puts beside every input pin more than
+2,000 um per um2 of gate from its driver (284 pins). The first route then leaves 245 antenna nets instead
+of 329, and each repair round runs in a session of its own, since in the first route's session the router
+took ten times as long to converge (r14). The partition's `ts` and `rst_n` budgets were set again from the
+top's arrivals (5.0 and 7.5 ns, review row R19), and the rebuilt partition signs off with them in `make
+signoff` from a clean checkout of commit ed07ad9. The top of that run, with the new partition's views,
+reached global route with 43 overflows and -5.50 ns estimated setup (the header compare from
+`chain_bypass` to bin writer 0, through a detoured net), and its first detailed route still had 591
+violations after 14 passes when the run was stopped. The top therefore has no sign-off run on this
+floorplan, and the last routed top is that of r10, on the previous 2.0 to 1 floorplan.
 
 The top-level bench tests every partition where it stands, and a second bench drives one partition alone
 at its own ports (`tb/rdo_quadrant_tb.sv`, runs `traffic` and `resets`, given as an extra bench in the
