@@ -65,7 +65,10 @@ proc measure { tag } {
 
 # Stop when nothing misses, with the input as the result
 lassign [measure "round $::env(ECO_ROUND), before"] setup hold slew_left capacitance_left
-if { $setup >= 0 && $hold >= 0 && $slew_left >= 0 && $capacitance_left >= 0 } {
+set timing_met [expr { $setup >= 0 && $hold >= 0 && $slew_left >= 0 && $capacitance_left >= 0 }]
+set antennas [check_antennas]
+puts "eco: round $::env(ECO_ROUND) starts with $antennas antenna nets"
+if { $timing_met && $antennas == 0 } {
   if { $input ne "5_3_eco" } {
     file copy -force $::env(BUILD_DIR)/$input.odb $::env(BUILD_DIR)/5_3_eco.odb
     foreach corner $::env(CORNERS) {
@@ -82,62 +85,68 @@ if { $setup >= 0 && $hold >= 0 && $slew_left >= 0 && $capacitance_left >= 0 } {
   puts "eco: nothing misses, round $::env(ECO_ROUND) not needed"
   exit
 }
-set instances_before [instance_states]
-set pins_before [net_pins]
 
-# Repair with the routed wires' parasitics, then place the new and resized
-# cells around the others, which are locked where they stand
-global_route -start_incremental
-repair_design -slew_margin $::env(REPAIR_MARGIN_PCT) -cap_margin $::env(REPAIR_MARGIN_PCT)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT)
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $instances_before $name]
-       && [dict get $instances_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]] } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Repair the antennas that the last route left, once timing is met or in
+# the last round
+# The repair runs in a session of its own, since in the session of a route
+# the router took ten times as long to converge (runs/r14). Antennas that
+# this round's own route breaks are left to the next round.
+set last_round [expr { $::env(ECO_ROUND) == $::env(ECO_ROUNDS) }]
+if { $antennas > 0 && ($timing_met || $last_round) } {
+  repair_antennas -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+  detailed_route -output_drc $reports/eco_drc.rpt {*}$route_args
+} else {
+  set instances_before [instance_states]
+  set pins_before [net_pins]
+
+  # Repair with the routed wires' parasitics, then place the new and resized
+  # cells around the others, which are locked where they stand
+  global_route -start_incremental
+  repair_design -slew_margin $::env(REPAIR_MARGIN_PCT) -cap_margin $::env(REPAIR_MARGIN_PCT)
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT)
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $instances_before $name]
+         && [dict get $instances_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-}
-set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+  set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 
-# Take up the wires of every net whose pins changed or moved
-set changed {}
-dict for {name state} [instance_states] {
-  if { ![dict exists $instances_before $name] || [dict get $instances_before $name] ne $state } {
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if { $net ne "NULL" && ![$net isSpecial] } {
-        dict set changed [$net getName] 1
+  # Take up the wires of every net whose pins changed or moved
+  set changed {}
+  dict for {name state} [instance_states] {
+    if { ![dict exists $instances_before $name] || [dict get $instances_before $name] ne $state } {
+      foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if { $net ne "NULL" && ![$net isSpecial] } {
+          dict set changed [$net getName] 1
+        }
       }
     }
   }
-}
-dict for {name pins} [net_pins] {
-  if { ![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins } {
-    dict set changed $name 1
+  dict for {name pins} [net_pins] {
+    if { ![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins } {
+      dict set changed $name 1
+    }
   }
-}
-set unwired 0
-foreach name [dict keys $changed] {
-  set wire [[$block findNet $name] getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-    incr unwired
+  set unwired 0
+  foreach name [dict keys $changed] {
+    set wire [[$block findNet $name] getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+      incr unwired
+    }
   }
-}
-puts "eco: round $::env(ECO_ROUND) changed [dict size $changed] nets, $unwired of them routed before"
-global_route -end_incremental {*}$congestion
-detailed_route -output_drc $reports/eco_drc.rpt {*}$route_args
-
-# Repair the antennas that the new wires break
-for { set round 1 } { $round <= $::env(ANTENNA_ROUTE_ROUNDS) && [check_antennas] > 0 } { incr round } {
-  repair_antennas -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+  puts "eco: round $::env(ECO_ROUND) changed [dict size $changed] nets, $unwired of them routed before"
+  global_route -end_incremental {*}$congestion
   detailed_route -output_drc $reports/eco_drc.rpt {*}$route_args
 }
 global_connect

@@ -145,6 +145,9 @@ export ANTENNA_BUFFER_RATIO = 2000
 export ANTENNA_RATIO_MARGIN = 0
 export DETAIL_ROUTE_ITERATIONS = 64
 export ANTENNA_ROUTE_ROUNDS = 3
+# Each routed repair round either repairs timing or, once timing is met,
+# the antennas that the last route left, so rounds come in pairs
+export ECO_ROUNDS = 4
 # No repair on the global routes: with overflow left, each incremental reroute
 # ran single-threaded for over ten minutes. Placement and the clock tree leave
 # setup within 0.1 ns, and the routed database is repaired instead.
