@@ -297,3 +297,13 @@ first column. Slack figures are in ns at the slow corner for setup and the fast 
      - 43
      - 591 when stopped
      - 210,600 (global route)
+   * - r14_antenna_buffers_and_budgets.rst (routed antenna round)
+     - ff9f0e4, scratch, routed top of r13
+     - revati_rdo
+     - one routed repair round on antennas alone, 29 antenna nets to 24
+     - +1.025 (flow's extraction)
+     -
+     - -0.016
+     - 0
+     - 0
+     - 197,700 (placed) and 832 diodes

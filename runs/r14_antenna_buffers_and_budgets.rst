@@ -104,6 +104,31 @@ The first sign-off of the new budgets failed on ``sdc``, because the shift
 mode still gave ``ts`` 3.0 ns against the configuration's 5.0 (commit
 831aec5 fixed it).
 
+Antenna rounds in the routed repair stage
+-----------------------------------------
+
+The routed repair stage (``flow/eco.tcl``) also repaired antennas in the
+session of its own route. A round there now repairs timing, or, once timing
+is met or in the last round, only the antennas that the last route left, in
+a session of its own (commit ff9f0e4, four rounds at the top). It was tried
+in scratch on the routed top of r13 after its two scratch rounds, with the
+partition of r13:
+
+.. code-block:: text
+
+   eco: round 1, before: setup 1.046 ns, hold -0.014 ns, -1.25 of the worst slew and -0.12 of the worst capacitance limit left
+   eco: round 1 starts with 29 antenna nets
+   [INFO GRT-0015] Inserted 832 diodes.
+   ...      97  20  19  19  19  19  0
+   [INFO ANT-0002] Found 24 net violations.
+   eco: round 1, after: setup 1.025 ns, hold -0.016 ns
+
+The round routed clean in about 8 minutes. The 24 nets left are of the kind
+that the antenna buffers remove, which that database does not have. Its setup
+slack, +1.05 ns at ss on the flow's own extraction (not sign-off), is the
+first routed figure of the 2.99 to 1 floorplan, and its hold and slew misses are what the timing rounds
+of the stage are for.
+
 The top with the new partition
 ------------------------------
 

@@ -27,7 +27,7 @@ figure marked *estimate* rests on an unrouted database, ideal clocks or the SRAM
 |---|---|---|---|---|
 | Sign-off, partition `rdo_quadrant` | SIGNOFF PASS | SIGNOFF PASS, 27 checks, on the 869.86 x 622.88 um outline with the `ts` and `rst_n` budgets of r14, from a clean checkout in `make signoff` | `make signoff`, commit ed07ad9 ([r14](runs/r14_antenna_buffers_and_budgets.rst)) | closed |
 | Sign-off, top `revati_rdo` | SIGNOFF PASS | not run on the 2.99 to 1 floorplan: the clean-checkout run of ed07ad9 was still in its first detailed route when it was stopped (r14). On the 2.0 to 1 top of r10: SIGNOFF FAIL on slack, electrical and antenna | r10, r14 | open |
-| Setup at ss, 1.60 V, 100 C, 5% OCV, 13.333 ns | slack >= 0 | partition +0.427 ns (extracted, sign-off, commit ed07ad9, r14); top on the 2.99 to 1 floorplan -5.504 ns at global route with the partition of r14 (*estimate*, 43 overflows, clean checkout of ed07ad9), +0.135 ns with the partition of r13 (*estimate*, 0 overflows, commit 433431d); top -1.991 ns extracted on the previous floorplan (r10) | r10, r14 | partition closed, top open |
+| Setup at ss, 1.60 V, 100 C, 5% OCV, 13.333 ns | slack >= 0 | partition +0.427 ns (extracted, sign-off, commit ed07ad9, r14); top on the 2.99 to 1 floorplan -5.504 ns at global route with the partition of r14 (*estimate*, 43 overflows, clean checkout of ed07ad9), +0.135 ns with the partition of r13 (*estimate*, 0 overflows, commit 433431d); +1.046 ns on the flow's extraction of the routed top of r13 after two scratch antenna rounds (not sign-off, r14); top -1.991 ns extracted on the previous floorplan (r10) | r10, r14 | partition closed, top open |
 | Hold at the fast corner | slack >= 0 | partition +0.079 ns (sign-off, commit ed07ad9, r14); top -0.044 ns at global route (*estimate*, clean checkout of ed07ad9, r14), +0.104 ns extracted on the previous floorplan (r10) | r10, r14 | partition closed, top open |
 | Flat timing through both levels | slack >= 0 | setup -1.974 ns at ss, hold +0.089 ns at ff, in `func` and `shift`; the top's own run reads 0.017 ns worse | `scripts/own_flat_timing.tcl` | open |
 | Chain throughput | 2.4 Gb/s | 2.4001 Gb/s | bench `+test=workload`, commit 35db900 | closed |
