@@ -307,3 +307,13 @@ first column. Slack figures are in ns at the slow corner for setup and the fast 
      - 0
      - 0
      - 197,700 (placed) and 832 diodes
+   * - r14_antenna_buffers_and_budgets.rst (wider middle gap)
+     - scratch from 8fff141, partition of ed07ad9
+     - revati_rdo
+     - global route, middle gap 305.9 um
+     - +0.213 (estimate)
+     - 0
+     - -0.047
+     - 28
+     - not routed
+     - 198,500 (placed)

@@ -168,6 +168,37 @@ The run was stopped there. The top on the 2.99 to 1 floorplan therefore
 still has no sign-off run, and the antenna, electrical and timing figures
 after repair are not known.
 
+The middle gap holds 62,600 um2 of cells in 91,600 um2 of rows (68%) with
+either partition, and the other regions stay under 32%, so the overflow
+that the new partition's placement leaves is taken to come from the middle
+gap's density. Run F of r13 (SRAM 1 moved 40 um left and SRAM 2 40 um
+right, a middle gap of 305.9 um) was repeated in scratch from commit
+8fff141 with the new partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Middle gap
+     - Cells in it (um2), utilization
+     - Tree stage WNS (ns)
+     - Global route overflow
+     - WNS, hold (ns, estimates)
+   * - 225.9 um (clean checkout of ed07ad9)
+     - 62,641, 68.4%
+     - +0.891
+     - 43
+     - -5.504, -0.044
+   * - 305.9 um (scratch)
+     - 76,100, 60.9%
+     - +0.705
+     - 28
+     - +0.213, -0.047
+
+The placer filled the wider gap with more of the top's logic, and the
+overflow fell only to 28, so the wider gap alone does not remove it. It was
+not taken. The per-gcell overflow was not mapped: the congestion report of
+both runs lists a single gcell, in the column strip.
+
 What stays open
 ---------------
 
