@@ -290,12 +290,12 @@ first column. Slack figures are in ns at the slow corner for setup and the fast 
    * - r14_antenna_buffers_and_budgets.rst (clean checkout, top)
      - ed07ad9, clean checkout
      - revati_rdo
-     - first detailed route, stopped at 591 after 14 passes
+     - first detailed route, stopped at 630 after 20 passes
      - -5.504 (estimate, global route)
      - -20.1
      - -0.044
      - 43
-     - 591 when stopped
+     - 630 when stopped
      - 210,600 (global route)
    * - r14_antenna_buffers_and_budgets.rst (routed antenna round)
      - ff9f0e4, scratch, routed top of r13

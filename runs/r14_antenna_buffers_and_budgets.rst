@@ -156,15 +156,18 @@ net, which the routed repair stage would take up:
    2.525   21.628 ^ _10124_/Y (sky130_fd_sc_hd__xnor2_1)
    0.036   21.663 ^ u_bin_writer0.closing_bin[1]$_DFF_PN0_/D (sky130_fd_sc_hd__sdfrtp_4)
 
-Its first detailed route did not converge like those before it. Its passes
-ran on one thread for 7 to 9 minutes each in one region:
+Its first detailed route did not converge like those before it. From the
+tenth pass on, its passes ran on one thread for 7 to 9 minutes each, in one
+region:
 
 .. code-block:: text
 
-   pass        0      1     2     3     4     5     6     7     8     9    10   11   12
-   violations  14097  9017  8449  4149  2375  1636  1564  1459  1304  1198  869  636  591
+   pass        0      1     2     3     4     5     6     7     8     9
+   violations  14097  9017  8449  4149  2375  1636  1564  1459  1304  1198
+   pass        10     11    12    13    14    15    16    17    18    19
+   violations  869    636   591   549   447   391   369   1164  725   630
 
-The run was stopped there. The top on the 2.99 to 1 floorplan therefore
+The run was stopped there, at the end of the session. The top on the 2.99 to 1 floorplan therefore
 still has no sign-off run, and the antenna, electrical and timing figures
 after repair are not known.
 

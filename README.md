@@ -26,7 +26,7 @@ figure marked *estimate* rests on an unrouted database, ideal clocks or the SRAM
 | Target (specification) | Limit | Measured | Source | Status |
 |---|---|---|---|---|
 | Sign-off, partition `rdo_quadrant` | SIGNOFF PASS | SIGNOFF PASS, 27 checks, on the 869.86 x 622.88 um outline with the `ts` and `rst_n` budgets of r14, from a clean checkout in `make signoff` | `make signoff`, commit ed07ad9 ([r14](runs/r14_antenna_buffers_and_budgets.rst)) | closed |
-| Sign-off, top `revati_rdo` | SIGNOFF PASS | not run on the 2.99 to 1 floorplan: the clean-checkout run of ed07ad9 was still in its first detailed route when it was stopped (r14). On the 2.0 to 1 top of r10: SIGNOFF FAIL on slack, electrical and antenna | r10, r14 | open |
+| Sign-off, top `revati_rdo` | SIGNOFF PASS | not run on the 2.99 to 1 floorplan: the clean-checkout run of ed07ad9 was still in its first detailed route, at 630 violations after 20 passes, when it was stopped (r14). On the 2.0 to 1 top of r10: SIGNOFF FAIL on slack, electrical and antenna | r10, r14 | open |
 | Setup at ss, 1.60 V, 100 C, 5% OCV, 13.333 ns | slack >= 0 | partition +0.427 ns (extracted, sign-off, commit ed07ad9, r14); top on the 2.99 to 1 floorplan -5.504 ns at global route with the partition of r14 (*estimate*, 43 overflows, clean checkout of ed07ad9), +0.135 ns with the partition of r13 (*estimate*, 0 overflows, commit 433431d); +1.046 ns on the flow's extraction of the routed top of r13 after two scratch antenna rounds (not sign-off, r14); top -1.991 ns extracted on the previous floorplan (r10) | r10, r14 | partition closed, top open |
 | Hold at the fast corner | slack >= 0 | partition +0.079 ns (sign-off, commit ed07ad9, r14); top -0.044 ns at global route (*estimate*, clean checkout of ed07ad9, r14), +0.104 ns extracted on the previous floorplan (r10) | r10, r14 | partition closed, top open |
 | Flat timing through both levels | slack >= 0 | setup -1.974 ns at ss, hold +0.089 ns at ff, in `func` and `shift`; the top's own run reads 0.017 ns worse | `scripts/own_flat_timing.tcl` | open |
@@ -67,8 +67,8 @@ took ten times as long to converge (r14). The partition's `ts` and `rst_n` budge
 top's arrivals (5.0 and 7.5 ns, review row R19), and the rebuilt partition signs off with them in `make
 signoff` from a clean checkout of commit ed07ad9. The top of that run, with the new partition's views,
 reached global route with 43 overflows and -5.50 ns estimated setup (the header compare from
-`chain_bypass` to bin writer 0, through a detoured net), and its first detailed route still had 591
-violations after 14 passes when the run was stopped. The top therefore has no sign-off run on this
+`chain_bypass` to bin writer 0, through a detoured net), and its first detailed route had 630
+violations after 20 passes (369 at its lowest) when the run was stopped at the end of the session. The top therefore has no sign-off run on this
 floorplan, and the last routed top is that of r10, on the previous 2.0 to 1 floorplan.
 
 The top-level bench tests every partition where it stands, and a second bench drives one partition alone
