@@ -4,18 +4,18 @@ rdo_quadrant,bench_chain_gbps,2.4001
 rdo_quadrant,bench_chain_latency_cycles,2
 rdo_quadrant,bench_cycles,3291
 rdo_quadrant,bench_local_latency_cycles,2
-rdo_quadrant,cell_area_um2,253982
+rdo_quadrant,cell_area_um2,254170
 rdo_quadrant,core_area_um2,526724
 rdo_quadrant,die_area_um2,541818
 rdo_quadrant,excepted_endpoints,0
 rdo_quadrant,exceptions,3
-rdo_quadrant,hold_slack_ns,0.081117
+rdo_quadrant,hold_slack_ns,0.078543
 rdo_quadrant,period_ns,13.333
-rdo_quadrant,power_mw,10.8597
-rdo_quadrant,setup_slack_ns,0.672574
+rdo_quadrant,power_mw,10.9241
+rdo_quadrant,setup_slack_ns,0.426748
 rdo_quadrant,synth_cells,16531
 rdo_quadrant,timed_endpoints,22707
-rdo_quadrant,wire_length_um,1.15693e+06
+rdo_quadrant,wire_length_um,1.1521e+06
 revati_rdo,bench_burst_lost_hits,0
 revati_rdo,bench_chain_gbps,2.4001
 revati_rdo,bench_chain_latency_cycles,2
