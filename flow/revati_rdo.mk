@@ -54,7 +54,11 @@ PDN_SETTINGS = TAP_CELL SPINE_WIDTH SPINE_VIA_COLUMNS
 export SIGNAL_LAYERS = met1-met5
 export CLOCK_LAYERS = met3-met5
 export PLACE_DENSITY = 0.55
-export PLACE_PAD_SITES = 0
+# One site of padding on each side of every cell. Without it the merge's
+# logic, the readers' queues and the repair buffers packed the bottom of the
+# middle gap and the corridor under it to over 90%, and detailed routing
+# stalled there at several hundred shorts on met1 and met2 (runs/r15).
+export PLACE_PAD_SITES = 1
 export REPAIR_MARGIN_PCT = 10
 # Repair buffers long nets with the two largest sizes and up. With the
 # smallest, slew repair strung buffers 30 to 40 um apart along nets of a
