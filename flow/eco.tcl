@@ -102,7 +102,21 @@ if { $antennas > 0 && ($timing_met || $last_round) } {
   # Repair with the routed wires' parasitics, then place the new and resized
   # cells around the others, which are locked where they stand
   global_route -start_incremental
+
+  # Free the antenna buffers for the slew and capacitance repair, which stops
+  # on a net whose loads include a held cell (RSZ-3006), and hold them again
+  # before the timing repairs, which could remove them
+  set antenna_buffers {}
+  foreach inst [$block getInsts] {
+    if { [$inst isDoNotTouch] && [string match antenna_buffer* [$inst getName]] } {
+      $inst setDoNotTouch 0
+      lappend antenna_buffers $inst
+    }
+  }
   repair_design -slew_margin $::env(REPAIR_MARGIN_PCT) -cap_margin $::env(REPAIR_MARGIN_PCT)
+  foreach inst $antenna_buffers {
+    $inst setDoNotTouch 1
+  }
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT)
   set locked {}
