@@ -82,6 +82,7 @@ puts "antenna_buffers: [llength $far_pins] input pins lie farther from their dri
 
 # Buffer each with the smallest buffer whose gate brings it within the limit
 set count 0
+set antenna_buffers {}
 foreach far_pin $far_pins {
   lassign $far_pin iterm distance x y
   foreach cell $buffer_cells {
@@ -93,12 +94,20 @@ foreach far_pin $far_pins {
     -location [list [expr { $x / double($microns) }] [expr { $y / double($microns) }]] \
     -buffer_name antenna_buffer -net_name antenna_net
 
-  # Keep the buffer at its size through the timing repairs
   foreach driver [[$iterm getNet] getITerms] {
     if { [$driver isOutputSignal] } {
-      [$driver getInst] setDoNotTouch 1
+      lappend antenna_buffers [$driver getInst]
     }
   }
   incr count
+}
+
+# Tie the buffers to the supplies, then keep them at their size through the
+# timing repairs
+# global_connect skips a held cell, so the buffers are tied before they are
+# held (runs/r15).
+global_connect
+foreach buffer $antenna_buffers {
+  $buffer setDoNotTouch 1
 }
 puts "antenna_buffers: inserted $count buffers"

@@ -68,6 +68,9 @@ proc split_register_sinks { } {
     }
 
     # Run the trunk from the port to the die's middle, with repeaters
+    # The buffers' names differ from their nets' names. Where they were equal,
+    # a SPEF reader took the nets' internal nodes for the buffers' pins, and
+    # sign-off read those nets without parasitics (runs/r15).
     # The root's input stays open until the trees are built, or the tree
     # builder takes the root for a macro of the partitions' tree and delays
     # the partitions to balance it.
@@ -78,7 +81,7 @@ proc split_register_sinks { } {
     set trunk_net ""
     for { set step 1 } { $step <= $steps } { incr step } {
       set x [expr { $port_x + ($centre_x - $port_x) * $step / $steps }]
-      set buffer [odb::dbInst_create $block $master ${port}_trunk_$step]
+      set buffer [odb::dbInst_create $block $master ${port}_trunk_buffer_$step]
       place_buffer $buffer $x $trunk_y
       if { $driver eq "" } {
         lappend ::trunk_roots [list $buffer [$net getName]]
@@ -95,7 +98,7 @@ proc split_register_sinks { } {
     set taps {}
     foreach half {0 1} {
       set half_x [expr { $centre_x + ($half ? 1 : -1) * $quarter }]
-      set split [odb::dbInst_create $block $master ${port}_split_$half]
+      set split [odb::dbInst_create $block $master ${port}_split_buffer_$half]
       place_buffer $split $half_x $trunk_y
       [$split findITerm A] connect $trunk_net
       set split_net [odb::dbNet_create $block ${port}_split_$half]
@@ -104,7 +107,7 @@ proc split_register_sinks { } {
       foreach side {0 1} {
         set index [expr { 2 * $half + $side }]
         set tap_x [expr { $half_x + ($side ? 1 : -1) * $quarter / 2 }]
-        set tap [odb::dbInst_create $block $master ${port}_tap_$index]
+        set tap [odb::dbInst_create $block $master ${port}_tap_buffer_$index]
         place_buffer $tap $tap_x $trunk_y
         [$tap findITerm A] connect $split_net
         set tap_net [odb::dbNet_create $block ${port}_tap_$index]
