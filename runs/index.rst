@@ -317,3 +317,63 @@ first column. Slack figures are in ns at the slow corner for setup and the fast 
      - 28
      - not routed
      - 198,500 (placed)
+   * - r15_middle_gap_mouth.rst (stalled route located)
+     - ed07ad9, scratch route of the clean checkout's global route
+     - revati_rdo
+     - first detailed route to its fifth pass, violations written out
+     -
+     -
+     -
+     - 43
+     - 1,636, of them 1,003 in one 100 x 50 um box
+     - 210,600 (global route)
+   * - r15_middle_gap_mouth.rst (routability-driven placement)
+     - scratch from ed07ad9
+     - revati_rdo
+     - global route, then first detailed route stopped after seven passes
+     - -1.226 (estimate, global route)
+     - -12.2
+     - -0.090
+     - 62
+     - 146 when stopped
+     -
+   * - r15_middle_gap_mouth.rst (one site of padding)
+     - scratch from ed07ad9
+     - revati_rdo
+     - global route
+     - -0.707 (estimate, global route)
+     - -2.94
+     - +0.076
+     - 89
+     - not routed
+     -
+   * - r15_middle_gap_mouth.rst (clean clone, padded)
+     - clean clone of 2015877, pulled to b311e52 and b9d2241 before the top
+     - revati_rdo
+     - first route and three antenna rounds clean; routed repair stopped in its second round
+     - -0.163 (flow's extraction, before repair); -25.5 after the first repair round (detoured nets)
+     -
+     - -0.013
+     - 77
+     - 0 after routing, 15 after the first repair round
+     -
+   * - r15_middle_gap_mouth.rst (first sign-off of the 2.99 to 1 top)
+     - b9d2241, copy of the clean clone, finish with no repair rounds
+     - revati_rdo
+     - sign-off: FAIL (netlist names, supply pins, met4 at the blocks, slack, electrical)
+     - -0.163
+     - -0.378
+     - +0.021
+     - 77
+     - 276 (m4.2)
+     - 194,580
+   * - r15_middle_gap_mouth.rst (diagnostic build with the fixes)
+     - 1f118d6, copy of the clean clone, finish with no repair rounds
+     - revati_rdo
+     - sign-off: FAIL (met4 at the blocks, slack, electrical), 20 checks passed, ir passed on its own
+     - -0.156
+     - -0.595
+     - +0.053
+     - 77
+     - 276 (m4.2)
+     - 194,590

@@ -15,8 +15,8 @@ gds = "build/revati_rdo/6_final.gds"
 # Supply from the backbone along the bottom edge, at the foot of each met4 spine
 # The power grid script lists these points in its reports (power_sources.txt).
 [power]
-sources.VPWR = [["met4", 25.78, 1.00], ["met4", 895.18, 1.00], ["met4", 1764.58, 1.00], ["met4", 2633.98, 1.00], ["met4", 3503.38, 1.00]]
-sources.VGND = [["met4", 13.78, 1.00], ["met4", 883.18, 1.00], ["met4", 1752.58, 1.00], ["met4", 2621.98, 1.00], ["met4", 3491.38, 1.00]]
+sources.VPWR = [["met4", 25.55, 1.00], ["met4", 934.51, 1.00], ["met4", 1843.47, 1.00], ["met4", 2752.43, 1.00], ["met4", 3661.39, 1.00]]
+sources.VGND = [["met4", 13.55, 1.00], ["met4", 922.51, 1.00], ["met4", 1831.47, 1.00], ["met4", 2740.43, 1.00], ["met4", 3649.39, 1.00]]
 
 # Modes
 [[mode]]

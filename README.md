@@ -7,13 +7,12 @@ into the daisy chain that runs through the segments to the readout end, at one w
 An 8-bit register ring on its own clock holds the configuration. The block is built in sky130hd at
 75 MHz as four copies of one hardened quadrant partition (`rdo_quadrant`) and a top level (`revati_rdo`).
 
-![Top level on the 2.99 to 1 floorplan](runs/images/revati_rdo_place.png)
+![Routed top level on the 2.99 to 1 floorplan](runs/images/revati_rdo_route.png)
 
-The top level on its 3,674.9 x 1,229.4 um floorplan (2.99 to 1, r13), cells shown after its first detailed
-route: the four partitions in the top row over the four SRAMs, the merge and the chain's registers in the
-middle gap, and the top's other logic in the write strip and the chain corridor. That route ended clean,
-and its antenna repair has not yet been carried through, so this top is not yet fully routed (r14). The last fully routed
-top, of r10 on the previous 2.0 to 1 floorplan, is in `runs/images/revati_rdo_route.png`.
+The routed top level on its 3,674.9 x 1,229.4 um floorplan (2.99 to 1), metal layers: the four partitions
+in the top row over the four SRAMs, the merge and the chain's registers in the middle gap, and the top's
+other logic in the write strip and the chain corridor. The picture is of the diagnostic build of r15, which
+was routed and repaired of its antennas but took no routed timing repair.
 
 The specification is in `doc/` (start with `doc/interface.rst` and `doc/plan.rst`). Run records are in
 `runs/`, and open items with their figures in `signoff/pending`.
@@ -26,25 +25,25 @@ figure marked *estimate* rests on an unrouted database, ideal clocks or the SRAM
 | Target (specification) | Limit | Measured | Source | Status |
 |---|---|---|---|---|
 | Sign-off, partition `rdo_quadrant` | SIGNOFF PASS | SIGNOFF PASS, 27 checks, on the 869.86 x 622.88 um outline with the `ts` and `rst_n` budgets of r14, from a clean checkout in `make signoff` | `make signoff`, commit ed07ad9 ([r14](runs/r14_antenna_buffers_and_budgets.rst)) | closed |
-| Sign-off, top `revati_rdo` | SIGNOFF PASS | not run on the 2.99 to 1 floorplan: the clean-checkout run of ed07ad9 was still in its first detailed route, at 630 violations after 20 passes, when it was stopped (r14). On the 2.0 to 1 top of r10: SIGNOFF FAIL on slack, electrical and antenna | r10, r14 | open |
-| Setup at ss, 1.60 V, 100 C, 5% OCV, 13.333 ns | slack >= 0 | partition +0.427 ns (extracted, sign-off, commit ed07ad9, r14); top on the 2.99 to 1 floorplan -5.504 ns at global route with the partition of r14 (*estimate*, 43 overflows, clean checkout of ed07ad9), +0.135 ns with the partition of r13 (*estimate*, 0 overflows, commit 433431d); +1.046 ns on the flow's extraction of the routed top of r13 after two scratch antenna rounds (not sign-off, r14); top -1.991 ns extracted on the previous floorplan (r10) | r10, r14 | partition closed, top open |
-| Hold at the fast corner | slack >= 0 | partition +0.079 ns (sign-off, commit ed07ad9, r14); top -0.044 ns at global route (*estimate*, clean checkout of ed07ad9, r14), +0.104 ns extracted on the previous floorplan (r10) | r10, r14 | partition closed, top open |
-| Flat timing through both levels | slack >= 0 | setup -1.974 ns at ss, hold +0.089 ns at ff, in `func` and `shift`; the top's own run reads 0.017 ns worse | `scripts/own_flat_timing.tcl` | open |
+| Sign-off, top `revati_rdo` | SIGNOFF PASS | not yet from `make signoff` on the 2.99 to 1 floorplan: the top routes clean with no antenna nets, and its routed repair stage did not converge (r15). The diagnostic build of [r15](runs/r15_middle_gap_mouth.rst) (commit 1f118d6 with `ECO_ROUNDS=0`: routed, no routed repair round): SIGNOFF FAIL, 20 checks passed (bench, equivalence, crossings, gate-level simulation, power, grid, parasitics, routing, clocks and others); failed macros, lvs and drc (met4 at the SRAM and partition edges), slack and electrical (no repair round), goals (die area); IR passed once the supply points were brought up to date | r15 | open |
+| Setup at ss, 1.60 V, 100 C, 5% OCV, 13.333 ns | slack >= 0 | partition +0.427 ns (extracted, sign-off, commit ed07ad9, r14); top -0.156 ns, 6 of 6,708 endpoints, on the diagnostic build of [r15](runs/r15_middle_gap_mouth.rst) (commit 1f118d6 with `ECO_ROUNDS=0`: routed, no routed repair round), from a 58-load select buffered in a chain of 17 repair buffers | r14, r15 | partition closed, top open |
+| Hold at the fast corner | slack >= 0 | partition +0.079 ns (sign-off, commit ed07ad9, r14); top +0.053 ns (sign-off of the diagnostic build of [r15](runs/r15_middle_gap_mouth.rst) (commit 1f118d6 with `ECO_ROUNDS=0`: routed, no routed repair round)) | r14, r15 | partition closed, top met on the diagnostic build |
+| Flat timing through both levels | slack >= 0 | setup -0.155 ns at ss in `func`; hold +0.056 ns at ff; `shift` met at both corners; on the diagnostic build of [r15](runs/r15_middle_gap_mouth.rst) (commit 1f118d6 with `ECO_ROUNDS=0`: routed, no routed repair round) | `scripts/own_flat_timing.tcl`, r15 | open |
 | Chain throughput | 2.4 Gb/s | 2.4001 Gb/s | bench `+test=workload`, commit 35db900 | closed |
 | Chain latency | 4 cycles | 4 (2 without bypass) | bench, largest over all runs | closed |
 | First local word after the upstream trailer | 5 cycles | 4 (2 without bypass) | bench | closed |
 | Burst of 32 x FIFO_DEPTH hits, hits lost | 0 | 0 | bench `+test=burst` | closed |
-| Clock insertion, flop and SRAM pins, both levels | 6.0 ns | 4.61 ns at ss (*estimate*: partition view plus the top's tree on placement wires, commit 6923122); routed, flat: 5.128 ns at ss, 1.877 ns at ff (`build/handoff/flat_clock_slow.rpt`) | `reports/cts_arrivals.txt`, r10 | open until timed flat on the routed top |
-| Clock skew, whole domain | 0.7 ns | 0.365 ns at ss on the 2.99 to 1 floorplan (*estimate*: partition view plus the top's tree on placement wires, commit c301c40, r13); routed, flat on the previous floorplan: 0.768 ns at ss, `ring_clk` 0.992 ns (r10) | r10, r13 | open until timed flat on the routed top |
-| Hold buffers | under 8% of cell area | partition 2.0%; top 0.35%, flat 1.76% | `scripts/own_targets.tcl`, r10 | met |
+| Clock insertion, flop and SRAM pins, both levels | 6.0 ns | routed, flat: 4.870 ns at ss and 1.784 ns at ff for `clk`, 4.544 and 1.710 ns for `ring_clk`, over 23,588 flip-flop and SRAM clock pins, on the diagnostic build of [r15](runs/r15_middle_gap_mouth.rst) (commit 1f118d6 with `ECO_ROUNDS=0`: routed, no routed repair round) | `scripts/own_flat_timing.tcl`, r15 | met on the diagnostic build |
+| Clock skew, whole domain | 0.7 ns | routed, flat: `clk` 0.735 ns at ss (earliest `u_config_regs.captured_config[115]` at 4.135 ns) and 0.281 ns at ff; `ring_clk` 0.778 ns at ss and 0.290 ns at ff; on the diagnostic build of [r15](runs/r15_middle_gap_mouth.rst) (commit 1f118d6 with `ECO_ROUNDS=0`: routed, no routed repair round) | `scripts/own_flat_timing.tcl`, r15 | open |
+| Hold buffers | under 8% of cell area | partition 2.0%; top 0.19%, flat 1.76% (diagnostic build of r15) | `scripts/own_targets.tcl`, r15 | met |
 | Utilization, partitions | 50% | 50.0% at floorplan sizing, 253,980 um2 of cells routed on a 541,820 um2 die | partition sign-off, r13 | closed |
-| Utilization, top's free area | 45% | 17.4% of the free rows, 16.3% of the free area, at placement on the 2.99 to 1 floorplan (r13, commit c301c40); 18.9% after routing on the floorplan of r10. At most about 47% with strips of zero height at 3 to 1 (`doc/plan.rst`, Main sizes) | placement region report | open |
+| Utilization, top's free area | 45% | 18.8% of the free rows on the routed diagnostic build of r15, with the middle gap at 59.9% (17.4% at placement in r13). At most about 47% with strips of zero height at 3 to 1 (`doc/plan.rst`, Main sizes) | `scripts/own_targets.tcl`, r15 | open |
 | Channels between partitions | at most 40 um | 39.10 um | top floorplan, r13 | met |
-| Static IR drop, both levels added | 3% per rail | partition 0.03%; top 1.41%, both levels 1.44% (VPWR) and 1.33% (VGND) | `scripts/own_ir_sum.py` on both sign-off runs, r10 | met |
+| Static IR drop, both levels added | 3% per rail | partition 0.03% on the partition of r10, not measured again since; top 0.564% (VPWR) and 0.410% (VGND) with the supply at the five spine feet on the bottom edge, on the diagnostic build of [r15](runs/r15_middle_gap_mouth.rst) (commit 1f118d6 with `ECO_ROUNDS=0`: routed, no routed repair round); not yet added by `scripts/own_ir_sum.py` on this floorplan | `signoff --only ir`, r15 | met on the diagnostic build |
 | Partition cells (estimate 16,000) | FIFO_DEPTH 4 to 12 | 16,531 at FIFO_DEPTH 4 | synthesis ([r01](runs/r01_fifo_depth.rst)) | set |
 | Top's own cells (estimate 14,000) | | 12,085 at synthesis | synthesis | recorded |
-| Outline, about 3 to 1 | 3 to 1 | 3,674.9 x 1,229.4 um, 2.99 to 1, with the partition widened to 869.86 um (r13); first detailed route clean and the first antenna round down to 45 violations when stopped (r14), not yet fully routed. The routed top of r10 is 2,998 x 1,485 um, 2.0 to 1 | top floorplan, r13, r14 | open |
-| Top global route | no overflow | 43 overflows (met3 18, met4 24, met2 1) with the partition of r14 (clean checkout of ed07ad9); 0 with the partition of r13 (commits c301c40 and 433431d); 460 on the 2.85 to 1 floorplan of r12 | r12, r13, r14 | open |
+| Outline, about 3 to 1 | 3 to 1 | 3,674.9 x 1,229.4 um, 2.99 to 1, with the partition widened to 869.86 um (r13); routed clean with no antenna nets in `make` (r15), not yet through the routed repair stage | top floorplan, r13, r15 | open until the top is signed off |
+| Top global route | no overflow | 77 overflows (met4 62, met3 8, met2 6, met5 1), with one site of padding per cell; the first detailed route then converges in 13 passes (r15). 43 with the partition of r14 and no padding, where the route stalled; 0 with the partition of r13 | r13, r14, r15 | open |
 | Scan shift, partition | every chain flushes | 8 chains of 677 to 678 flops flush intact | `scripts/own_scan_sim.py rdo_quadrant`, commit cd41b07 | closed in the partition |
 | Scan shift, top | every chain flushes | 37 chains (32 partition chains through the top, 4 `clk` chains, 1 `ring_clk` chain) flush intact, 77 items | `scripts/own_scan_sim.py revati_rdo` on the routed netlist, r10 | met |
 | Four-state simulation | no unknown control output after reset | 0 unknown samples of 4,752 | `scripts/own_xprop.py` in CI | closed |
@@ -61,15 +60,23 @@ clock within 0.365 ns over the whole domain at the tree stage (r13). Its first d
 
 The antenna nets that diodes cannot repair, long nets into partition pins, SRAM pins and flip-flop inputs,
 now end on a buffer with a large gate, which the global-route stage puts beside every input pin more than
-2,000 um per um2 of gate from its driver (284 pins). The first route then leaves 245 antenna nets instead
-of 329, and each repair round runs in a session of its own, since in the first route's session the router
-took ten times as long to converge (r14). The partition's `ts` and `rst_n` budgets were set again from the
-top's arrivals (5.0 and 7.5 ns, review row R19), and the rebuilt partition signs off with them in `make
-signoff` from a clean checkout of commit ed07ad9. The top of that run, with the new partition's views,
-reached global route with 43 overflows and -5.50 ns estimated setup (the header compare from
-`chain_bypass` to bin writer 0, through a detoured net), and its first detailed route had 630
-violations after 20 passes (369 at its lowest) when the run was stopped at the end of the session. The top therefore has no sign-off run on this
-floorplan, and the last routed top is that of r10, on the previous 2.0 to 1 floorplan.
+2,000 um per um2 of gate from its driver (284 pins), and each antenna repair round runs in a session of
+its own (r14). The partition's `ts` and `rst_n` budgets were set again from the top's arrivals (5.0 and
+7.5 ns, review row R19), and the rebuilt partition signs off with them.
+
+With the rebuilt partition the top's first detailed route stalled at several hundred met1 and met2 shorts
+at the bottom of the middle gap, where the placed cells filled 97% of a 100 x 50 um box. Every top-level
+cell now has one site of padding in placement, which brings that box to 70%, and the first route converges
+in 13 passes, with no antenna nets after three repair rounds in `make` (r15). The routed repair stage did
+not converge: its incremental route sent five of the merge's nets round the congested met5 over SRAM 1 by
+millimetres and was still at 15 violations after 64 passes. To see what else stands between the routed
+top and sign-off, a diagnostic build took the routed database through the finish stage with no repair
+round and signed it off. It found clock-trunk buffers named like their nets (the layout netlist would not
+load), antenna buffers left off the supplies and stale supply points in the IR configuration, which are
+fixed, and three items that are open: the met4 of the SRAMs and partitions at their edges (macros, lvs and
+drc, from the routing views whose met4 obstructions stand as routing blockages), the 17-buffer chain on one
+select (setup -0.156 ns), and the slew and SRAM `dout1` capacitance that the repair stage is for. The
+top is therefore not signed off on this floorplan.
 
 The top-level bench tests every partition where it stands, and a second bench drives one partition alone
 at its own ports (`tb/rdo_quadrant_tb.sv`, runs `traffic` and `resets`, given as an extra bench in the
