@@ -68,8 +68,11 @@ export REPAIR_DONT_USE_CELLS = sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 \
 export DETAIL_PLACE_MAX_DISPLACEMENT = 1500 1000
 export FANOUT_TREE_PORTS = scan_en
 export FANOUT_TREE_NETS = clk_rst_n ring_rst_sync_n
-export FANOUT_TREE_MIN_LOADS = 100
-export FANOUT_TREE_MIN_SPAN = 1000
+# Nets of 48 loads or more across 250 um or more get a fanout tree. With
+# 100 loads across 1,000 um, repair buffered a 58-load select across 300 um
+# as a chain of 17 buffers in series, 5.6 ns (runs/r15).
+export FANOUT_TREE_MIN_LOADS = 48
+export FANOUT_TREE_MIN_SPAN = 250
 export PLACE_REPORT_TCL = flow/revati_rdo/place_report.tcl
 # The merge, the timebase and the chain's port registers stand in the middle
 # gap, so that the merge's select reaches the output registers in the same

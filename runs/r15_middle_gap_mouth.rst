@@ -292,7 +292,12 @@ on its pending row, which is removed. Flat timing through both levels:
 The project's targets script on the same database: hold buffers 0.19% of
 the top's cell area and 1.76% flat, the outline 2.99 to 1, the channels
 39.10 um, the free area 18.8% against 45%, and the middle gap at 59.9%
-against the 45% that the script allows any region.
+against the 45% that the script allows any region. Its own clock report
+over the top's 1,908 clock pins, with each partition's tree taken at its
+latest, reads 1.207 ns of clk skew at ss (earliest
+``u_bin_reader3.queue_word0[11]`` at 2.261 ns) and 0.430 ns at ff, where
+flat timing of the same build reads 0.735 ns with its earliest pin at
+4.135 ns. The two reports are not yet reconciled.
 
 .. list-table::
    :header-rows: 1
@@ -336,3 +341,37 @@ none yet fixed:
 The flat skew (0.735 and 0.778 ns at ss) is within 0.08 ns of its limit,
 and the middle gap stays above the 45% that the targets script allows a
 region.
+
+Fanout trees for the select chain
+---------------------------------
+
+The chain on reader 3's select lies in one place: its 58 loads span
+298.5 x 35.4 um, so the placement stage's rule for fanout trees (100 loads
+across 1,000 um) passed it by. With 48 loads across 250 um, 33 nets get a
+tree, and the select's 17 buffers in series become 6 buffers in a tree. The
+copy was built again from placement to global route (8 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fanout trees
+     - Buffers on the select
+     - Tree stage setup
+     - Global route
+     - Setup, TNS, hold at global route (estimate)
+   * - 100 loads, 1,000 um
+     - 17, in series
+     - +0.225
+     - 77 overflows
+     - -0.707, -2.94, +0.076
+   * - 48 loads, 250 um
+     - 6, in a tree
+     - +0.135
+     - 42 overflows (met3 18, met4 18, met2 4, met5 2)
+     - -0.834, -1.77, +0.062
+
+The worst estimated path moves to ``accepting`` through the merge to
+``u_merge.local_type[3]``, and the estimate at global route was 0.55 ns
+below the routed figure in the padded build above. The top takes the new
+rule (``FANOUT_TREE_MIN_LOADS = 48``, ``FANOUT_TREE_MIN_SPAN = 250``); it has
+not yet been routed with it.
