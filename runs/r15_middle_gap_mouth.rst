@@ -373,5 +373,8 @@ copy was built again from placement to global route (8 threads):
 The worst estimated path moves to ``accepting`` through the merge to
 ``u_merge.local_type[3]``, and the estimate at global route was 0.55 ns
 below the routed figure in the padded build above. The top takes the new
-rule (``FANOUT_TREE_MIN_LOADS = 48``, ``FANOUT_TREE_MIN_SPAN = 250``); it has
-not yet been routed with it.
+rule (``FANOUT_TREE_MIN_LOADS = 48``, ``FANOUT_TREE_MIN_SPAN = 250``). The
+same copy then ran ``make LEVEL=revati_rdo route`` on it: the first route
+converged in 12 passes (11568, 5199, 4733, 913, 320, 62, 52, 52, 1, 1, 1, 0;
+13 minutes), and three antenna rounds (298 and 7 diodes) left no antenna
+nets. Its routed repair stage, finish and sign-off were not run.
