@@ -87,6 +87,7 @@ export MIDDLE_GAP_REGISTERS =
 export SCAN_EXCLUDE_RESET_SYNCHRONIZERS =
 export CTS_LEVEL_TCL =
 export ROUTING_VIEW_LAYER =
+export ROUTING_VIEW_SPACING =
 include flow/$(LEVEL).mk
 
 # A depth other than the RTL's builds beside the main results
@@ -302,7 +303,8 @@ $(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/stamps/eco
 # Fill, views and layout
 $(BUILD_DIR)/stamps/finish: $(BUILD_DIR)/5_3_eco.odb $(CONSTRAINTS) FORCE
 	@$(STAMP) $@ flow/finish.tcl flow/timing_model.tcl scripts/stream_gds.py \
-	  $(OPENROAD_SCRIPTS) $< $(CONSTRAINTS) $(call settings,$(COMMON_SETTINGS)) $(TOOL_VERSIONS)
+	  $(OPENROAD_SCRIPTS) $< $(CONSTRAINTS) $(ROUTING_OBSTRUCTION_FILES) $(call settings,$(COMMON_SETTINGS)) \
+	  $(call given_settings,ROUTING_VIEW_LAYER) $(TOOL_VERSIONS)
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/stamps/finish
 	$(RUN) 6_1_finish $(OPENROAD) flow/finish.tcl

@@ -15,6 +15,34 @@ if { $antenna_nets > 0 } {
   utl::error FLW 50 "$antenna_nets nets break an antenna rule, see $::env(REPORTS_DIR)/final_antennas.rpt"
 }
 
+# Give the hard blocks back the obstructions that their routing views left
+# out, and take up the routing blockages that stood in for them, so that the
+# database holds the blocks' own LEFs
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach file_name $::env(ROUTING_OBSTRUCTION_FILES) {
+  set master [[ord::get_db] findMaster [file rootname [file tail $file_name]]]
+  set channel [open $file_name r]
+  set rects [split [string trim [read $channel]] "\n"]
+  close $channel
+  foreach rect $rects {
+    lassign $rect layer_name x1 y1 x2 y2
+    odb::dbBox_create $master [[ord::get_db_tech] findLayer $layer_name] \
+      [expr { round($x1 * $dbu) }] [expr { round($y1 * $dbu) }] [expr { round($x2 * $dbu) }] [expr { round($y2 * $dbu) }]
+  }
+  puts "finish: [llength $rects] obstructions given back to [$master getName]"
+}
+if { $::env(ROUTING_OBSTRUCTION_FILES) ne "" } {
+  set removed 0
+  foreach obstruction [$block getObstructions] {
+    if { [[[$obstruction getBBox] getTechLayer] getName] eq $::env(ROUTING_VIEW_LAYER) } {
+      odb::dbObstruction_destroy $obstruction
+      incr removed
+    }
+  }
+  puts "finish: $removed routing blockages taken up"
+}
+
 # Write the database, layout exchange and netlists
 write_db $results/6_final.odb
 write_def $results/6_final.def

@@ -36,6 +36,8 @@ FLOORPLAN_SETTINGS = CLOCK_PORT TAP_CELL TAP_DISTANCE PLACE_SITE SCAN_EXCLUDE SC
 # Routing views of the partitions and SRAMs, whose met4 obstructions become
 # routing blockages of the top, so that met5 stays open over them
 export ROUTING_VIEW_LAYER = met4
+# The blockages are grown by met4's spacing to wide metal, 0.4 um
+export ROUTING_VIEW_SPACING = 0.4
 
 # Power grid: met4 spines in the channels, met5 over the partitions
 export PDN_TCL = flow/revati_rdo/pdn.tcl
@@ -46,7 +48,7 @@ export SPINE_WIDTH = 10.0
 # the spines took 52 of the 123 met2 tracks in each gap, where the nets across
 # the SRAM row run (runs/r10).
 export SPINE_VIA_COLUMNS = 4
-PDN_SETTINGS = TAP_CELL SPINE_WIDTH SPINE_VIA_COLUMNS
+PDN_SETTINGS = TAP_CELL SPINE_WIDTH SPINE_VIA_COLUMNS ROUTING_VIEW_SPACING
 
 # Placement and routing on met1 to met5
 # The density is given outright, because the core's utilization counts the
@@ -155,10 +157,12 @@ export ANTENNA_ROUTE_ROUNDS = 3
 # Each routed repair round either repairs timing or, once timing is met,
 # the antennas that the last route left, so rounds come in pairs
 export ECO_ROUNDS = 4
-# No repair on the global routes: with overflow left, each incremental reroute
-# ran single-threaded for over ten minutes. Placement and the clock tree leave
-# setup within 0.1 ns, and the routed database is repaired instead.
-export GRT_REPAIR_ROUNDS = 0
+# One repair round on the global routes. Left to the routed database, the
+# repair of 383 slew and 14 capacitance misses and 95 hold buffers rerouted
+# 1,145 nets, and the incremental detailed route did not converge in 64
+# passes (runs/r15). The incremental global route of the round runs
+# single-threaded for about ten minutes through the overflow left.
+export GRT_REPAIR_ROUNDS = 1
 ROUTE_SETTINGS = REPAIR_DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS ROUTING_LAYER_ADJUSTMENTS TIE_CELL GRT_REPAIR_ROUNDS \
   ANTENNA_RATIO_MARGIN DETAIL_ROUTE_ITERATIONS ANTENNA_ROUTE_ROUNDS REPAIR_MARGIN_PCT \
   SETUP_MARGIN HOLD_MARGIN HOLD_MAX_BUFFER_PCT SIGNAL_WIRE_LAYERS CLOCK_WIRE_LAYERS

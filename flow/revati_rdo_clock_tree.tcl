@@ -540,12 +540,13 @@ proc repair_clock_slews { } {
   }
 }
 
-# Delay the branches of the main clock's tree whose sinks see the clock
-# early, each by a buffer ahead of the highest buffer whose sinks are all
-# early, until every sink lies within the window of the latest
+# Delay the branches of a clock's tree whose sinks see the clock early, each
+# by a buffer ahead of the highest buffer whose sinks are all early, until
+# every sink lies within the window of the latest
 # The tree's branches run to strips of different length, which left the
-# top's registers 0.5 ns apart.
-proc balance_register_tree { } {
+# top's registers 0.5 ns apart on the main clock, and the ring clock's
+# registers in the two end blocks 0.78 ns apart (runs/r15).
+proc balance_register_tree { port } {
   global partition_master
   set master [[ord::get_db] findMaster $::env(CTS_SKEW_BUFFER)]
   set added 0
@@ -554,7 +555,7 @@ proc balance_register_tree { } {
 
     # Find the latest sink below each net, the partitions left out
     set latest {}
-    foreach entry [clock_tree_nets $::env(CLOCK_PORT)] {
+    foreach entry [clock_tree_nets $port] {
       lassign $entry depth net
       set arrivals {}
       foreach load [net_loads $net] {
@@ -594,11 +595,11 @@ proc balance_register_tree { } {
     foreach inst $early {
       set input [$inst findITerm A]
       lassign [$input getAvgXY] found x y
-      add_clock_buffer [$input getNet] [list $input] $master $x $y clock_skew_$added
+      add_clock_buffer [$input getNet] [list $input] $master $x $y ${port}_skew_$added
       incr added
     }
   }
-  puts "clock_tree: $added buffers delay early branches of the register tree"
+  puts "clock_tree: $added buffers delay early branches of the register tree of $port"
 }
 
 # Delay the earlier of the register trees below and above the SRAM row, with
@@ -715,7 +716,9 @@ proc attach_clock_sinks { } {
   buffer_partition_pins
   cross_sram_row_in_gaps
   repair_clock_slews
-  balance_register_tree
+  foreach port [clock_ports] {
+    balance_register_tree $port
+  }
   balance_register_trees
   centre_clock_trees
 }
