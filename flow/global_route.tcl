@@ -53,7 +53,21 @@ set margin [expr { $::env(REPAIR_MARGIN_PCT) / 100.0 }]
 for { set round 1 } { $round <= $::env(GRT_REPAIR_ROUNDS) } { incr round } {
   estimate_parasitics -global_routing
   global_route -start_incremental
+
+  # Free the antenna buffers for the slew and capacitance repair, which stops
+  # on a net whose loads include a held cell (RSZ-3006), and hold them again
+  # before the timing repairs, which could remove them
+  set antenna_buffers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [$inst isDoNotTouch] && [string match antenna_buffer* [$inst getName]] } {
+      $inst setDoNotTouch 0
+      lappend antenna_buffers $inst
+    }
+  }
   repair_design -slew_margin $::env(REPAIR_MARGIN_PCT) -cap_margin $::env(REPAIR_MARGIN_PCT)
+  foreach inst $antenna_buffers {
+    $inst setDoNotTouch 1
+  }
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT)
   detailed_placement
