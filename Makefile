@@ -87,7 +87,6 @@ export MIDDLE_GAP_REGISTERS =
 export SCAN_EXCLUDE_RESET_SYNCHRONIZERS =
 export CTS_LEVEL_TCL =
 export ROUTING_VIEW_LAYER =
-export ROUTING_VIEW_SPACING =
 include flow/$(LEVEL).mk
 
 # A depth other than the RTL's builds beside the main results

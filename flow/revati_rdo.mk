@@ -36,8 +36,6 @@ FLOORPLAN_SETTINGS = CLOCK_PORT TAP_CELL TAP_DISTANCE PLACE_SITE SCAN_EXCLUDE SC
 # Routing views of the partitions and SRAMs, whose met4 obstructions become
 # routing blockages of the top, so that met5 stays open over them
 export ROUTING_VIEW_LAYER = met4
-# The blockages are grown by met4's spacing to wide metal, 0.4 um
-export ROUTING_VIEW_SPACING = 0.4
 
 # Power grid: met4 spines in the channels, met5 over the partitions
 export PDN_TCL = flow/revati_rdo/pdn.tcl
@@ -48,7 +46,7 @@ export SPINE_WIDTH = 10.0
 # the spines took 52 of the 123 met2 tracks in each gap, where the nets across
 # the SRAM row run (runs/r10).
 export SPINE_VIA_COLUMNS = 4
-PDN_SETTINGS = TAP_CELL SPINE_WIDTH SPINE_VIA_COLUMNS ROUTING_VIEW_SPACING
+PDN_SETTINGS = TAP_CELL SPINE_WIDTH SPINE_VIA_COLUMNS
 
 # Placement and routing on met1 to met5
 # The density is given outright, because the core's utilization counts the

@@ -131,11 +131,6 @@ foreach net_name {VPWR VGND} {
 close $feed_file
 # Put the blocks' obstructions that their routing views leave out back as
 # routing blockages, once the grid's vias onto the blocks' supply pins stand
-# Each blockage is grown by the layer's wide-metal spacing. At their drawn
-# size the detailed router ran wires up against them, so that they touched
-# the blocks' inner met4 (lvs) or broke met4 spacing at the partitions' top
-# edge (drc, runs/r15).
-set bloat [expr { round($::env(ROUTING_VIEW_SPACING) * $dbu) }]
 set blockages 0
 foreach file_name $::env(ROUTING_OBSTRUCTION_FILES) {
   set master_name [file rootname [file tail $file_name]]
@@ -156,8 +151,7 @@ foreach file_name $::env(ROUTING_OBSTRUCTION_FILES) {
       set xs [list [expr { $origin_x + $sx * round($x1 * $dbu) }] [expr { $origin_x + $sx * round($x2 * $dbu) }]]
       set ys [list [expr { $origin_y + $sy * round($y1 * $dbu) }] [expr { $origin_y + $sy * round($y2 * $dbu) }]]
       odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] \
-        [expr { [tcl::mathfunc::min {*}$xs] - $bloat }] [expr { [tcl::mathfunc::min {*}$ys] - $bloat }] \
-        [expr { [tcl::mathfunc::max {*}$xs] + $bloat }] [expr { [tcl::mathfunc::max {*}$ys] + $bloat }]
+        [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]
       incr blockages
     }
   }
