@@ -63,6 +63,7 @@ export REPAIR_DONT_USE_CELLS =
 export SETUP_MARGIN = 0.0
 export GRT_REPAIR_ROUNDS = 1
 export GRT_ALLOW_CONGESTION =
+export GRT_REPAIR_CONGESTION_ITERATIONS =
 export ECO_ROUNDS = 2
 export GRT_CRITICAL_NETS_PCT =
 export ANTENNA_BUFFER_RATIO =
@@ -258,7 +259,7 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/stamps/cts
 $(BUILD_DIR)/stamps/grt: $(BUILD_DIR)/4_cts.odb $(CONSTRAINTS) FORCE
 	@$(STAMP) $@ flow/global_route.tcl $(OPENROAD_SCRIPTS) $< $(CONSTRAINTS) \
 	  $(call settings,$(COMMON_SETTINGS) $(ROUTE_SETTINGS)) \
-	  $(call given_settings,GRT_ALLOW_CONGESTION GRT_CRITICAL_NETS_PCT) \
+	  $(call given_settings,GRT_ALLOW_CONGESTION GRT_CRITICAL_NETS_PCT GRT_REPAIR_CONGESTION_ITERATIONS) \
 	  $(if $(ANTENNA_BUFFER_RATIO),flow/antenna_buffers.tcl \
 	    $(call given_settings,ANTENNA_BUFFER_RATIO ANTENNA_BUFFER_CELLS DETAIL_PLACE_MAX_DISPLACEMENT)) \
 	  $(TOOL_VERSIONS)
@@ -282,7 +283,8 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/stamps/route
 # Timing repair on the extracted routes
 $(BUILD_DIR)/stamps/eco: $(BUILD_DIR)/5_route.odb $(CONSTRAINTS) FORCE
 	@$(STAMP) $@ flow/eco.tcl $(OPENROAD_SCRIPTS) $< $(CONSTRAINTS) \
-	  $(call settings,$(COMMON_SETTINGS) $(ROUTE_SETTINGS) ECO_ROUNDS) $(call given_settings,GRT_ALLOW_CONGESTION) \
+	  $(call settings,$(COMMON_SETTINGS) $(ROUTE_SETTINGS) ECO_ROUNDS) \
+	  $(call given_settings,GRT_ALLOW_CONGESTION GRT_REPAIR_CONGESTION_ITERATIONS) \
 	  $(TOOL_VERSIONS)
 
 # Each round reads the last one's database and extracted wires, and the

@@ -101,7 +101,11 @@ if { $antennas > 0 && ($timing_met || $last_round) } {
 
   # Repair with the routed wires' parasitics, then place the new and resized
   # cells around the others, which are locked where they stand
-  global_route -start_incremental
+  set incremental {}
+  if { $::env(GRT_REPAIR_CONGESTION_ITERATIONS) ne "" } {
+    set incremental [list -congestion_iterations $::env(GRT_REPAIR_CONGESTION_ITERATIONS) {*}$congestion]
+  }
+  global_route -start_incremental {*}$incremental
 
   # Free the antenna buffers for the slew and capacitance repair, which stops
   # on a net whose loads include a held cell (RSZ-3006), and hold them again

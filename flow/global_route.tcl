@@ -50,9 +50,15 @@ if { $::env(GRT_ALLOW_CONGESTION) ne "1" } {
 # repeats while a pin uses more of its slew or capacitance limit than the
 # margin leaves.
 set margin [expr { $::env(REPAIR_MARGIN_PCT) / 100.0 }]
+# A level with overflow left gives the incremental routes few congestion
+# iterations, since each net that the repair changes is routed again at once
+set incremental {}
+if { $::env(GRT_REPAIR_CONGESTION_ITERATIONS) ne "" } {
+  set incremental [list -congestion_iterations $::env(GRT_REPAIR_CONGESTION_ITERATIONS) {*}$congestion]
+}
 for { set round 1 } { $round <= $::env(GRT_REPAIR_ROUNDS) } { incr round } {
   estimate_parasitics -global_routing
-  global_route -start_incremental
+  global_route -start_incremental {*}$incremental
 
   # Free the antenna buffers for the slew and capacitance repair, which stops
   # on a net whose loads include a held cell (RSZ-3006), and hold them again

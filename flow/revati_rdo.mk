@@ -158,9 +158,13 @@ export ECO_ROUNDS = 4
 # One repair round on the global routes. Left to the routed database, the
 # repair of 383 slew and 14 capacitance misses and 95 hold buffers rerouted
 # 1,145 nets, and the incremental detailed route did not converge in 64
-# passes (runs/r15). The incremental global route of the round runs
-# single-threaded for about ten minutes through the overflow left.
+# passes (runs/r15).
 export GRT_REPAIR_ROUNDS = 1
+# Each net that the repair changes is routed again at once. With the default
+# 50 congestion iterations through the overflow left, the round ran for 25
+# minutes and then stopped with GRT-0232, since the incremental routes did
+# not allow congestion (runs/r16).
+export GRT_REPAIR_CONGESTION_ITERATIONS = 2
 ROUTE_SETTINGS = REPAIR_DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS ROUTING_LAYER_ADJUSTMENTS TIE_CELL GRT_REPAIR_ROUNDS \
   ANTENNA_RATIO_MARGIN DETAIL_ROUTE_ITERATIONS ANTENNA_ROUTE_ROUNDS REPAIR_MARGIN_PCT \
   SETUP_MARGIN HOLD_MARGIN HOLD_MAX_BUFFER_PCT SIGNAL_WIRE_LAYERS CLOCK_WIRE_LAYERS
