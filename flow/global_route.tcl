@@ -49,7 +49,11 @@ if { $::env(GRT_ALLOW_CONGESTION) ne "1" } {
 # The rerouted nets can come out longer than their estimate, so a round
 # repeats while a pin uses more of its slew or capacitance limit than the
 # margin leaves.
-set margin [expr { $::env(REPAIR_MARGIN_PCT) / 100.0 }]
+set margin_pct $::env(REPAIR_MARGIN_PCT)
+if { $::env(GRT_REPAIR_MARGIN_PCT) ne "" } {
+  set margin_pct $::env(GRT_REPAIR_MARGIN_PCT)
+}
+set margin [expr { $margin_pct / 100.0 }]
 # A level with overflow left gives the incremental routes few congestion
 # iterations, since each net that the repair changes is routed again at once
 set incremental {}
@@ -70,7 +74,7 @@ for { set round 1 } { $round <= $::env(GRT_REPAIR_ROUNDS) } { incr round } {
       lappend antenna_buffers $inst
     }
   }
-  repair_design -slew_margin $::env(REPAIR_MARGIN_PCT) -cap_margin $::env(REPAIR_MARGIN_PCT)
+  repair_design -slew_margin $margin_pct -cap_margin $margin_pct
   foreach inst $antenna_buffers {
     $inst setDoNotTouch 1
   }
