@@ -186,8 +186,13 @@ proc clock_session { level database corner } {
   }
   set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[expr { $corner eq "slow" ? "max" : "min" }].calibre
   if { $routed } {
+    # Read the extracted wires back, since the timer does not see them until
+    # they are read as parasitics
     define_process_corner -ext_model_index 0 $corner
     extract_parasitics -ext_model_file $rules
+    set spef [setting OWN_WORK_DIR build/own_checks/targets_$level]/clock_$corner.spef
+    write_spef $spef
+    read_spef $spef
     puts "own_targets_clock: $corner wires extracted with [file tail $rules]"
   } else {
     set ::env(CORNERS) $corner
