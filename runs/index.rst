@@ -377,3 +377,43 @@ first column. Slack figures are in ns at the slow corner for setup and the fast 
      - 77
      - 276 (m4.2)
      - 194,590
+   * - r16_repair_on_global_routes.rst (partition in the clean clone)
+     - 003c81f, clean clone
+     - rdo_quadrant
+     - sign-off: PASS, 28 checks
+     - +0.427
+     - 0
+     - +0.079
+     -
+     - 0
+     - 254,170
+   * - r16_repair_on_global_routes.rst (blockages grown by 0.4 um)
+     - 4ccfd7a and 95be457
+     - revati_rdo
+     - first route stopped at about 590 met4 spacing violations in its 14th pass
+     - +0.004 (global route)
+     - 0
+     - +0.100
+     - 28
+     - 590 (router)
+     -
+   * - r16_repair_on_global_routes.rst (top, routed repair included)
+     - eab7252 from the floorplan, ea0547c from global route
+     - revati_rdo
+     - finish; sign-off: FAIL (routing, record, and macros and slack only on their stale pending rows), open drc, lvs, electrical, goals; 22 checks passed
+     - +0.025
+     - 0
+     - +0.101
+     - 73
+     - 540 (m4.2), 41 (router)
+     - 199,321
+   * - r16_repair_on_global_routes.rst (same route, finished with no routed repair round)
+     - as above, ``ECO_ROUNDS=0``
+     - revati_rdo
+     - finish; sign-off: FAIL (macros and slack only on their stale pending rows, routing, levels, record), open drc, lvs, electrical, goals; 21 checks passed
+     - +0.108
+     - 0
+     - +0.095
+     - 73
+     - 276 (m4.2), 39 (router)
+     - 198,108

@@ -11,8 +11,8 @@ An 8-bit register ring on its own clock holds the configuration. The block is bu
 
 The routed top level on its 3,674.9 x 1,229.4 um floorplan (2.99 to 1), metal layers: the four partitions
 in the top row over the four SRAMs, the merge and the chain's registers in the middle gap, and the top's
-other logic in the write strip and the chain corridor. The picture is of the diagnostic build of r15, which
-was routed and repaired of its antennas but took no routed timing repair.
+other logic in the write strip and the chain corridor. The picture is of the routed top of r16, finished
+with no routed repair round.
 
 The specification is in `doc/` (start with `doc/interface.rst` and `doc/plan.rst`). Run records are in
 `runs/`, and open items with their figures in `signoff/pending`.
@@ -24,30 +24,30 @@ figure marked *estimate* rests on an unrouted database, ideal clocks or the SRAM
 
 | Target (specification) | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Sign-off, partition `rdo_quadrant` | SIGNOFF PASS | SIGNOFF PASS, 27 checks, on the 869.86 x 622.88 um outline with the `ts` and `rst_n` budgets of r14, from a clean checkout in `make signoff` | `make signoff`, commit ed07ad9 ([r14](runs/r14_antenna_buffers_and_budgets.rst)) | closed |
-| Sign-off, top `revati_rdo` | SIGNOFF PASS | not yet from `make signoff` on the 2.99 to 1 floorplan: the top routes clean with no antenna nets, and its routed repair stage did not converge (r15). The diagnostic build of [r15](runs/r15_middle_gap_mouth.rst) (commit 1f118d6 with `ECO_ROUNDS=0`: routed, no routed repair round): SIGNOFF FAIL, 20 checks passed (bench, equivalence, crossings, gate-level simulation, power, grid, parasitics, routing, clocks and others); failed macros, lvs and drc (met4 at the SRAM and partition edges), slack and electrical (no repair round), goals (die area); IR passed once the supply points were brought up to date | r15 | open |
-| Setup at ss, 1.60 V, 100 C, 5% OCV, 13.333 ns | slack >= 0 | partition +0.427 ns (extracted, sign-off, commit ed07ad9, r14); top -0.156 ns, 6 of 6,708 endpoints, on the diagnostic build of [r15](runs/r15_middle_gap_mouth.rst) (commit 1f118d6 with `ECO_ROUNDS=0`: routed, no routed repair round), from a 58-load select buffered in a chain of 17 repair buffers | r14, r15 | partition closed, top open |
-| Hold at the fast corner | slack >= 0 | partition +0.079 ns (sign-off, commit ed07ad9, r14); top +0.053 ns (sign-off of the diagnostic build of [r15](runs/r15_middle_gap_mouth.rst) (commit 1f118d6 with `ECO_ROUNDS=0`: routed, no routed repair round)) | r14, r15 | partition closed, top met on the diagnostic build |
-| Flat timing through both levels | slack >= 0 | setup -0.155 ns at ss in `func`; hold +0.056 ns at ff; `shift` met at both corners; on the diagnostic build of [r15](runs/r15_middle_gap_mouth.rst) (commit 1f118d6 with `ECO_ROUNDS=0`: routed, no routed repair round) | `scripts/own_flat_timing.tcl`, r15 | open |
+| Sign-off, partition `rdo_quadrant` | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on the 869.86 x 622.88 um outline, rebuilt by make in a clean clone of commit 003c81f on a new machine (setup +0.427 ns, hold +0.079 ns, as in r14) | `make` and `signoff run`, [r16](runs/r16_repair_on_global_routes.rst) | closed |
+| Sign-off, top `revati_rdo` | SIGNOFF PASS | not yet: SIGNOFF FAIL on the r16 build (make, routed repair stage included), 22 checks passed, levels among them; failed routing (met4 spacing at the SRAMs' `dout1` edge to the blockages that stood in for their obstructions, the grid against the partitions' obstruction, one met5 short from the routed repair), macros and slack only on their pending rows of the time, which are removed here, and record; open drc (540 m4.2 markers, 276 of them at the places of r15), lvs (444 at the blocks' edges, 1 short), electrical (49 slew pins, worst 0.80 ns, and one SRAM `dout1` at 32.87 fF) and goals (die area) | `signoff run`, [r16](runs/r16_repair_on_global_routes.rst) | open |
+| Setup at ss, 1.60 V, 100 C, 5% OCV, 13.333 ns | slack >= 0 | partition +0.427 ns (extracted, sign-off, this session's clean clone of 003c81f, [r16](runs/r16_repair_on_global_routes.rst)); top +0.025 ns (sign-off of the r16 build (make, stage by stage in a clean clone of 003c81f top built from its floorplan at eab7252 and from global route at ea0547c; routed repair stage included)) | r16 | partition closed, top met |
+| Hold at the fast corner | slack >= 0 | partition +0.079 ns; top +0.101 ns (sign-off, same builds as the row above) | r16 | met at both levels |
+| Flat timing through both levels | slack >= 0 | setup +0.035 ns at ss in `func` (`u_bin_writer0.write_bin[2]`); hold +0.086 ns at ff; `shift` met at both corners (setup +8.433 ns at ss, hold +0.086 ns at ff); on the r16 build (make, stage by stage in a clean clone of 003c81f top built from its floorplan at eab7252 and from global route at ea0547c; routed repair stage included) | `scripts/own_flat_timing.tcl`, [r16](runs/r16_repair_on_global_routes.rst) | met |
 | Chain throughput | 2.4 Gb/s | 2.4001 Gb/s | bench `+test=workload`, commit 35db900 | closed |
 | Chain latency | 4 cycles | 4 (2 without bypass) | bench, largest over all runs | closed |
 | First local word after the upstream trailer | 5 cycles | 4 (2 without bypass) | bench | closed |
 | Burst of 32 x FIFO_DEPTH hits, hits lost | 0 | 0 | bench `+test=burst` | closed |
-| Clock insertion, flop and SRAM pins, both levels | 6.0 ns | routed, flat: 4.870 ns at ss and 1.784 ns at ff for `clk`, 4.544 and 1.710 ns for `ring_clk`, over 23,588 flip-flop and SRAM clock pins, on the diagnostic build of [r15](runs/r15_middle_gap_mouth.rst) (commit 1f118d6 with `ECO_ROUNDS=0`: routed, no routed repair round) | `scripts/own_flat_timing.tcl`, r15 | met on the diagnostic build |
-| Clock skew, whole domain | 0.7 ns | routed, flat: `clk` 0.735 ns at ss (earliest `u_config_regs.captured_config[115]` at 4.135 ns) and 0.281 ns at ff; `ring_clk` 0.778 ns at ss and 0.290 ns at ff; on the diagnostic build of [r15](runs/r15_middle_gap_mouth.rst) (commit 1f118d6 with `ECO_ROUNDS=0`: routed, no routed repair round) | `scripts/own_flat_timing.tcl`, r15 | open |
-| Hold buffers | under 8% of cell area | partition 2.0%; top 0.19%, flat 1.76% (diagnostic build of r15) | `scripts/own_targets.tcl`, r15 | met |
+| Clock insertion, flop and SRAM pins, both levels | 6.0 ns | routed, flat: 4.813 ns at ss and 1.761 ns at ff for `clk`, 4.472 ns and 1.684 ns for `ring_clk`, over 23,588 flip-flop and SRAM clock pins, on the r16 build (make, stage by stage in a clean clone of 003c81f top built from its floorplan at eab7252 and from global route at ea0547c; routed repair stage included) | `scripts/own_flat_timing.tcl`, [r16](runs/r16_repair_on_global_routes.rst) | met |
+| Clock skew, whole domain | 0.7 ns | routed, flat: `clk` 0.625 ns at ss (earliest `u_config_regs.captured_config[115]` at 4.188 ns) and 0.236 ns at ff; `ring_clk` 0.214 ns at ss and 0.092 ns at ff; on the r16 build (make, stage by stage in a clean clone of 003c81f top built from its floorplan at eab7252 and from global route at ea0547c; routed repair stage included) | `scripts/own_flat_timing.tcl`, [r16](runs/r16_repair_on_global_routes.rst) | met |
+| Hold buffers | under 8% of cell area | partition 2.0%; top 0.46%, flat 1.80% (r16, the copy finished with no routed repair round) | `scripts/own_targets.tcl`, [r16](runs/r16_repair_on_global_routes.rst) | met |
 | Utilization, partitions | 50% | 50.0% at floorplan sizing, 253,980 um2 of cells routed on a 541,820 um2 die | partition sign-off, r13 | closed |
-| Utilization, top's free area | 45% | 18.8% of the free rows on the routed diagnostic build of r15, with the middle gap at 59.9% (17.4% at placement in r13). At most about 47% with strips of zero height at 3 to 1 (`doc/plan.rst`, Main sizes) | `scripts/own_targets.tcl`, r15 | open |
+| Utilization, top's free area | 45% | 19.1% of the free rows on the routed top of r16 (the copy finished with no routed repair round), with the middle gap at 61.1%. At most about 47% with strips of zero height at 3 to 1 (`doc/plan.rst`, Main sizes) | `scripts/own_targets.tcl`, [r16](runs/r16_repair_on_global_routes.rst) | open |
 | Channels between partitions | at most 40 um | 39.10 um | top floorplan, r13 | met |
-| Static IR drop, both levels added | 3% per rail | partition 0.03% on the partition of r10, not measured again since; top 0.564% (VPWR) and 0.410% (VGND) with the supply at the five spine feet on the bottom edge, on the diagnostic build of [r15](runs/r15_middle_gap_mouth.rst) (commit 1f118d6 with `ECO_ROUNDS=0`: routed, no routed repair round); not yet added by `scripts/own_ir_sum.py` on this floorplan | `signoff --only ir`, r15 | met on the diagnostic build |
+| Static IR drop, both levels added | 3% per rail | partition 0.023% (VPWR) and 0.016% (VGND); top 0.859% (VPWR) and 0.715% (VGND), with each partition at its own run's power with the supply at the five spine feet on the bottom edge; both levels added 0.881% (VPWR) and 0.731% (VGND), on the r16 build | `signoff` ir, `scripts/own_ir_sum.py`, [r16](runs/r16_repair_on_global_routes.rst) | met |
 | Partition cells (estimate 16,000) | FIFO_DEPTH 4 to 12 | 16,531 at FIFO_DEPTH 4 | synthesis ([r01](runs/r01_fifo_depth.rst)) | set |
 | Top's own cells (estimate 14,000) | | 12,085 at synthesis | synthesis | recorded |
-| Outline, about 3 to 1 | 3 to 1 | 3,674.9 x 1,229.4 um, 2.99 to 1, with the partition widened to 869.86 um (r13); routed clean with no antenna nets in `make` (r15), not yet through the routed repair stage | top floorplan, r13, r15 | open until the top is signed off |
-| Top global route | no overflow | 77 overflows (met4 62, met3 8, met2 6, met5 1), with one site of padding per cell; the first detailed route then converges in 13 passes (r15). 43 with the partition of r14 and no padding, where the route stalled; 0 with the partition of r13 | r13, r14, r15 | open |
+| Outline, about 3 to 1 | 3 to 1 | 3,674.9 x 1,229.4 um, 2.99 to 1, measured on the routed top of r16 by the targets script, with the partition widened to 869.86 um (r13) | `scripts/own_targets.tcl`, [r16](runs/r16_repair_on_global_routes.rst) | met, top not signed off |
+| Top global route | no overflow | 73 overflows (r16) before the repair round on the global routes; the detailed router resolves them, and the first route converges in 14 passes with no antenna nets after three repair rounds | r15, [r16](runs/r16_repair_on_global_routes.rst) | open |
 | Scan shift, partition | every chain flushes | 8 chains of 677 to 678 flops flush intact | `scripts/own_scan_sim.py rdo_quadrant`, commit cd41b07 | closed in the partition |
 | Scan shift, top | every chain flushes | 37 chains (32 partition chains through the top, 4 `clk` chains, 1 `ring_clk` chain) flush intact, 77 items | `scripts/own_scan_sim.py revati_rdo` on the routed netlist, r10 | met |
 | Four-state simulation | no unknown control output after reset | 0 unknown samples of 4,752 | `scripts/own_xprop.py` in CI | closed |
-| Mutants | 26 of 30, 14 of 20 | top 28/30 and 20/20; partition 29/30 and 20/20 with its own-port bench (28/30 and 19/20 at a release, which counts the top-level bench only) | `signoff --only mutants` | closed |
+| Mutants | 26 of 30, 14 of 20 | top 27/30 and 20/20 (r16: survivors 6, 13 and 26); partition 29/30 and 20/20 with its own-port bench (28/30 and 19/20 at a release, which counts the top-level bench only) | `signoff --only mutants` | met, survivors listed |
 | Coverage | 90% lines and branches | top 99.6% and 98.4%; partition 100% and 100% | `signoff --only coverage` | closed |
 
 The partition was widened to 869.86 x 622.88 um, so that the top keeps 3 to 1 with the 190 um of strips
@@ -67,16 +67,19 @@ its own (r14). The partition's `ts` and `rst_n` budgets were set again from the 
 With the rebuilt partition the top's first detailed route stalled at several hundred met1 and met2 shorts
 at the bottom of the middle gap, where the placed cells filled 97% of a 100 x 50 um box. Every top-level
 cell now has one site of padding in placement, which brings that box to 70%, and the first route converges
-in 13 passes, with no antenna nets after three repair rounds in `make` (r15). The routed repair stage did
-not converge: its incremental route sent five of the merge's nets round the congested met5 over SRAM 1 by
-millimetres and was still at 15 violations after 64 passes. To see what else stands between the routed
-top and sign-off, a diagnostic build took the routed database through the finish stage with no repair
-round and signed it off. It found clock-trunk buffers named like their nets (the layout netlist would not
-load), antenna buffers left off the supplies and stale supply points in the IR configuration, which are
-fixed, and three items that are open: the met4 of the SRAMs and partitions at their edges (macros, lvs and
-drc, from the routing views whose met4 obstructions stand as routing blockages), the 17-buffer chain on one
-select (setup -0.156 ns), and the slew and SRAM `dout1` capacitance that the repair stage is for. The
-top is therefore not signed off on this floorplan.
+(r15). The routed repair stage then had 1,145 nets to reroute and did not converge. The top now repairs
+slew, capacitance, setup and hold once on its global routes, with two congestion iterations for each net
+that the repair changes (r16). Its first route converges in 14 passes, and setup and hold then pass at
+sign-off, flat through both levels at both corners, with the flat skew within 0.7 ns on both clocks (the
+ring clock's tree now gets the same early-branch delay as the main clock's). The routed repair stage
+converged but left 50 pins over the slew limit, because each rerouted net went round the congestion again.
+The finish stage gives the SRAMs and partitions their met4 obstructions back, so the layout's LEFs are the
+blocks' own (macros passes), and the routing check now shows where the router kept no spacing to the
+routing blockages that stood in for them. The top is therefore not signed off on this floorplan: open are
+slew and one SRAM `dout1` capacitance (electrical), met4 at the SRAMs' `dout1` edge and the grid against
+the partitions' obstruction (routing), the lvs faults at the blocks' edges and 276 m4.2 markers near the
+partitions' top edge (drc), and the die-area goal. The repair on the global routes with half the slew
+limit to spare (commit ccca98e) is the next step and has not yet been routed.
 
 The top-level bench tests every partition where it stands, and a second bench drives one partition alone
 at its own ports (`tb/rdo_quadrant_tb.sv`, runs `traffic` and `resets`, given as an extra bench in the
@@ -89,7 +92,11 @@ hides them. Note that sign-off counts an extra bench for coverage and mutants bu
 the partition's figures are those of the top-level bench alone (28 of 30 and 19 of 20).
 
 Three mutants survive, partition 15 and top 6 and 26. No input that the specification allows tells them
-from the design, so they stay listed as survivors and are not excluded.
+from the design, so they stay listed as survivors and are not excluded. The top's mutant run of r16 also
+lists mutant 13 (`active` of `u_quadrant0` never reset) as a survivor of the top-level bench. It is the
+partition's `active` seen through the top, where the partition's own-port bench catches the stuck-at
+mutants of the same register; this survivor has not yet been analysed and is listed as a miss of the
+top-level bench.
 
 Partition mutant 15 takes the reset off `pending_valid` of group 31. Let a hit be accepted on group 31 in
 cycle c - 1, so that `pending_valid` is 1 in cycle c, and let `rst_n` fall during cycle c. The design
