@@ -45,7 +45,7 @@ figure marked *estimate* rests on an unrouted database, ideal clocks or the SRAM
 | Outline, about 3 to 1 | 3 to 1 | 3,674.9 x 1,229.4 um, 2.99 to 1, measured on the routed top of r16 by the targets script, with the partition widened to 869.86 um (r13) | `scripts/own_targets.tcl`, [r16](runs/r16_repair_on_global_routes.rst) | met, top not signed off |
 | Top global route | no overflow | 73 overflows (r16) before the repair round on the global routes; the detailed router resolves them, and the first route converges in 14 passes with no antenna nets after three repair rounds | r15, [r16](runs/r16_repair_on_global_routes.rst) | open |
 | Scan shift, partition | every chain flushes | 8 chains of 677 to 678 flops flush intact | `scripts/own_scan_sim.py rdo_quadrant`, commit cd41b07 | closed in the partition |
-| Scan shift, top | every chain flushes | 37 chains (32 partition chains through the top, 4 `clk` chains, 1 `ring_clk` chain) flush intact, 77 items | `scripts/own_scan_sim.py revati_rdo` on the routed netlist, r10 | met |
+| Scan shift, top | every chain flushes | 37 chains (32 partition chains through the top, 4 `clk` chains, 1 `ring_clk` chain) flush intact, 77 items | `scripts/own_scan_sim.py revati_rdo` on the routed netlists of r16 | met |
 | Four-state simulation | no unknown control output after reset | 0 unknown samples of 4,752 | `scripts/own_xprop.py` in CI | closed |
 | Mutants | 26 of 30, 14 of 20 | top 27/30 and 20/20 (r16: survivors 6, 13 and 26); partition 29/30 and 20/20 with its own-port bench (28/30 and 19/20 at a release, which counts the top-level bench only) | `signoff --only mutants` | met, survivors listed |
 | Coverage | 90% lines and branches | top 99.6% and 98.4%; partition 100% and 100% | `signoff --only coverage` | closed |
