@@ -165,11 +165,6 @@ export GRT_REPAIR_ROUNDS = 1
 # minutes and then stopped with GRT-0232, since the incremental routes did
 # not allow congestion (runs/r16).
 export GRT_REPAIR_CONGESTION_ITERATIONS = 2
-# The round repairs slew and capacitance with half the limit to spare. With
-# the 10% of placement, the detailed route's detours and the antenna diodes
-# left 96 pins over the slew limit (worst 0.71 ns) and one SRAM dout1 pin
-# over its capacitance, and their routed repair did not converge (runs/r16).
-export GRT_REPAIR_MARGIN_PCT = 50
 ROUTE_SETTINGS = REPAIR_DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS ROUTING_LAYER_ADJUSTMENTS TIE_CELL GRT_REPAIR_ROUNDS \
   ANTENNA_RATIO_MARGIN DETAIL_ROUTE_ITERATIONS ANTENNA_ROUTE_ROUNDS REPAIR_MARGIN_PCT \
   SETUP_MARGIN HOLD_MARGIN HOLD_MAX_BUFFER_PCT SIGNAL_WIRE_LAYERS CLOCK_WIRE_LAYERS

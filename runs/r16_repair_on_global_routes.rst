@@ -242,10 +242,14 @@ simulation flushes every chain of both levels on its netlists.
 What is left
 ------------
 
-- Slew and one SRAM ``dout1`` capacitance (electrical). The next run repairs
-  on the global routes with half the limit to spare (commit ccca98e); it was
-  started from this run's tree stage and had not finished its repair round
-  when this record was written, so it is not judged here.
+- Slew and one SRAM ``dout1`` capacitance (electrical). A trial from this
+  run's tree stage repaired on the global routes with half the limit to
+  spare (``GRT_REPAIR_MARGIN_PCT = 50``, commit ccca98e). Its slew repair
+  was still in its first pass over the nets after 65 minutes, each changed
+  net routed again at once, and it was stopped; the setting is taken out
+  again, so that make builds this run's flow. The routed slews have to be
+  kept under the limit by a cheaper means than a wider margin in that
+  round.
 - The router keeps no spacing to the routing blockages that stand in for
   the blocks' met4 obstructions (routing, 40 places at the SRAMs' ``dout1``
   edge). The obstructions can be given to the masters before the detailed

@@ -78,8 +78,9 @@ blocks' own (macros passes), and the routing check now shows where the router ke
 routing blockages that stood in for them. The top is therefore not signed off on this floorplan: open are
 slew and one SRAM `dout1` capacitance (electrical), met4 at the SRAMs' `dout1` edge and the grid against
 the partitions' obstruction (routing), the lvs faults at the blocks' edges and 276 m4.2 markers near the
-partitions' top edge (drc), and the die-area goal. The repair on the global routes with half the slew
-limit to spare (commit ccca98e) is the next step and has not yet been routed.
+partitions' top edge (drc), and the die-area goal. A repair on the global routes with half the slew
+limit to spare was tried and stopped after 65 minutes in its first pass, so the routed slews still need a
+cheaper cure.
 
 The top-level bench tests every partition where it stands, and a second bench drives one partition alone
 at its own ports (`tb/rdo_quadrant_tb.sv`, runs `traffic` and `resets`, given as an extra bench in the
