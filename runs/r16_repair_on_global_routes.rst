@@ -33,8 +33,11 @@ them out again, and the slew repair refuses a net with a held load. The
 round now frees them around the slew repair and holds them again before the
 timing repairs, as the routed repair stage already did (commit b9d2241).
 
-The second try ran the slew repair for 25 minutes on one thread and then
-stopped with GRT-0232 (routing congestion too high). A stack trace of the
+The second try, on the global route of the grown blockages below (28
+overflows), repaired in a few minutes. The third, on the global route with
+the blockages at their own size (73 overflows), ran the slew repair for 25
+minutes on one thread and then stopped with GRT-0232 (routing congestion
+too high). A stack trace of the
 running tool showed where the time went: every net that the repair changes
 is routed again at once (``updateDirtyRoutes``), and through the overflow
 left by the first route each of those routes ran the default 50 congestion
