@@ -94,6 +94,7 @@ if { $timing_met && $antennas == 0 } {
 set last_round [expr { $::env(ECO_ROUND) == $::env(ECO_ROUNDS) }]
 if { $antennas > 0 && ($timing_met || $last_round) } {
   repair_antennas -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+  file delete $reports/eco_drc.rpt
   detailed_route -output_drc $reports/eco_drc.rpt {*}$route_args
 } else {
   set instances_before [instance_states]
@@ -165,7 +166,33 @@ if { $antennas > 0 && ($timing_met || $last_round) } {
   }
   puts "eco: round $::env(ECO_ROUND) changed [dict size $changed] nets, $unwired of them routed before"
   global_route -end_incremental {*}$congestion
+  file delete $reports/eco_drc.rpt
   detailed_route -output_drc $reports/eco_drc.rpt {*}$route_args
+}
+
+# Keep a round only if it routes clean
+# A round that leaves a violation is dropped, and the stage ends with its
+# input, which the last route or round left clean.
+if { ![file exists $reports/eco_drc.rpt] } {
+  utl::error FLW 62 "detailed routing wrote no violation report $reports/eco_drc.rpt"
+}
+set channel [open $reports/eco_drc.rpt r]
+set violations [regexp -all -line {^violation type} [read $channel]]
+close $channel
+if { $violations > 0 } {
+  file copy -force $reports/eco_drc.rpt $reports/eco_drc_round$::env(ECO_ROUND).rpt
+  if { $input ne "5_3_eco" } {
+    file copy -force $::env(BUILD_DIR)/$input.odb $::env(BUILD_DIR)/5_3_eco.odb
+    foreach corner $::env(CORNERS) {
+      file copy -force $::env(BUILD_DIR)/${input}_$corner.spef $::env(BUILD_DIR)/5_3_eco_$corner.spef
+    }
+  }
+  file mtime $::env(BUILD_DIR)/5_3_eco.odb [clock seconds]
+  set channel [open $::env(BUILD_DIR)/5_3_eco.done w]
+  puts $channel "round $::env(ECO_ROUND) dropped with $violations routing violations, result of round [expr { $::env(ECO_ROUND) - 1 }]"
+  close $channel
+  puts "eco: round $::env(ECO_ROUND) left $violations routing violations and is dropped"
+  exit
 }
 global_connect
 check_antennas -report_file $reports/eco_antennas.rpt

@@ -104,6 +104,88 @@ define_pdn_grid -macro -name sram_rings -cells $sram_master -halo $halo -grid_ov
 add_pdn_connect -grid sram_rings -layers {met4 met5}
 pdngen
 
+# Cut the met4 straps back from the partitions and SRAMs
+# The blocks' routing views carry no met4 obstruction, so pdngen runs the
+# straps straight across them, over the partitions' own met4 wiring and the
+# SRAMs' rings (runs/r17). Each strap that crosses a block keeps its pieces
+# below and above the block and its halo, and the vias on the cut pieces go
+# with them.
+set keep_out [expr { round([lindex $halo 0] * $dbu) }]
+set block_boxes {}
+foreach inst [concat $partitions $srams] {
+  set bbox [$inst getBBox]
+  lappend block_boxes [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+}
+proc overlaps { a b } {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  return [expr { $ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2 }]
+}
+set cut_straps 0
+set cut_vias 0
+foreach net_name {VPWR VGND} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    set removed {}
+    foreach shape [$swire getWires] {
+      if { [$shape isVia] || [[$shape getTechLayer] getName] ne "met4" } {
+        continue
+      }
+      set strap [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      set crossed {}
+      foreach block_box $block_boxes {
+        if { [overlaps $strap $block_box] } {
+          lappend crossed $block_box
+        }
+      }
+      if { $crossed eq {} } {
+        continue
+      }
+      if { [$shape getDX] > [$shape getDY] } {
+        utl::error FLW 61 "$net_name has a horizontal met4 strap across a block at [$shape xMin] [$shape yMin]"
+      }
+
+      # Keep the strap's pieces between the blocks that it crosses
+      set crossed [lsort -integer -index 1 $crossed]
+      lassign $strap x1 y1 x2 y2
+      set layer [$shape getTechLayer]
+      set type [$shape getWireShapeType]
+      set bottom $y1
+      foreach block_box $crossed {
+        lassign $block_box -> box_bottom -> box_top
+        set box_bottom [expr { $box_bottom - $keep_out }]
+        set box_top [expr { $box_top + $keep_out }]
+        if { $box_bottom > $bottom } {
+          odb::dbSBox_create $swire $layer $x1 $bottom $x2 $box_bottom $type
+        }
+        lappend removed [list $x1 [expr { max($bottom, $box_bottom) }] $x2 [expr { min($y2, $box_top) }]]
+        set bottom [expr { max($bottom, $box_top) }]
+      }
+      if { $bottom < $y2 } {
+        odb::dbSBox_create $swire $layer $x1 $bottom $x2 $y2 $type
+      }
+      odb::dbSBox_destroy $shape
+      incr cut_straps
+    }
+
+    # Take up the vias that stood on the cut pieces
+    foreach shape [$swire getWires] {
+      if { ![$shape isVia] } {
+        continue
+      }
+      set via [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      foreach piece $removed {
+        lassign $piece x1 y1 x2 y2
+        if { [$shape xMin] >= $x1 && [$shape xMax] <= $x2 && [overlaps $via $piece] } {
+          odb::dbSBox_destroy $shape
+          incr cut_vias
+          break
+        }
+      }
+    }
+  }
+}
+puts "pdn: $cut_straps met4 straps cut back from the blocks, $cut_vias vias taken up"
+
 check_power_grid -net VPWR
 check_power_grid -net VGND
 
@@ -131,9 +213,18 @@ foreach net_name {VPWR VGND} {
 close $feed_file
 # Put the blocks' obstructions that their routing views leave out back as
 # routing blockages, once the grid's vias onto the blocks' supply pins stand
+# The SRAM's obstructions along its pin edges join the one over its array
+# into wide metal, which needs 0.4 um of met4 spacing, but the router reads
+# each blockage alone as narrow metal at 0.3 um. Those blockages are grown by
+# the difference, or wires beside the din0 and dout1 pins come out 0.3 to
+# 0.4 um from them (runs/r17).
+set pin_row 2.0
+set wide_spacing_extra [expr { round(0.1 * $dbu) }]
 set blockages 0
+set grown 0
 foreach file_name $::env(ROUTING_OBSTRUCTION_FILES) {
   set master_name [file rootname [file tail $file_name]]
+  set master_height [expr { double([[$db findMaster $master_name] getHeight]) / $dbu }]
   set channel [open $file_name r]
   set rects [split [string trim [read $channel]] "\n"]
   close $channel
@@ -148,13 +239,19 @@ foreach file_name $::env(ROUTING_OBSTRUCTION_FILES) {
     }
     foreach rect $rects {
       lassign $rect layer_name x1 y1 x2 y2
+      set grow 0
+      if { $master_name eq $sram_master && ($y2 <= $pin_row || $y1 >= $master_height - $pin_row) } {
+        set grow $wide_spacing_extra
+        incr grown
+      }
       set xs [list [expr { $origin_x + $sx * round($x1 * $dbu) }] [expr { $origin_x + $sx * round($x2 * $dbu) }]]
       set ys [list [expr { $origin_y + $sy * round($y1 * $dbu) }] [expr { $origin_y + $sy * round($y2 * $dbu) }]]
       odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] \
-        [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]
+        [expr { [tcl::mathfunc::min {*}$xs] - $grow }] [expr { [tcl::mathfunc::min {*}$ys] - $grow }] \
+        [expr { [tcl::mathfunc::max {*}$xs] + $grow }] [expr { [tcl::mathfunc::max {*}$ys] + $grow }]
       incr blockages
     }
   }
 }
-puts "pdn: $blockages routing blockages from the blocks' routing views"
+puts "pdn: $blockages routing blockages from the blocks' routing views, $grown of them grown at the SRAMs' pin edges"
 write_db $::env(BUILD_DIR)/2_floorplan.odb
