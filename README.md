@@ -92,12 +92,25 @@ the first cycle after it. It catches partition mutants 3 and 98 (`active` stuck 
 hides them. Note that sign-off counts an extra bench for coverage and mutants but not at a release, where
 the partition's figures are those of the top-level bench alone (28 of 30 and 19 of 20).
 
-Three mutants survive, partition 15 and top 6 and 26. No input that the specification allows tells them
-from the design, so they stay listed as survivors and are not excluded. The top's mutant run of r16 also
-lists mutant 13 (`active` of `u_quadrant0` never reset) as a survivor of the top-level bench. It is the
-partition's `active` seen through the top, where the partition's own-port bench catches the stuck-at
-mutants of the same register; this survivor has not yet been analysed and is listed as a miss of the
-top-level bench.
+Four mutants survive, partition 15 and top 6, 13 and 26. No input that the specification allows tells
+them from the design, so they stay listed as survivors and are not excluded.
+
+Top mutant 13 takes the reset off `active` in quadrant 0, so that `active` is 1 from the first edge of
+`clk` on and stays 1 through every later reset. `active` is read only by the ready term of the quadrant's
+FIFOs, and the top ANDs both the quadrant's `col_valid` and its `col_ready` with `accepting`, which is the
+merge's `locked`. `locked` and `active` take the same synchronized reset. Let `rst_n` be sampled high at
+the edge that ends cycle c, so that the `clk` domain is out of reset from cycle c + 2 (*Revati-RDO
+interface*, section Resets). In cycle c + 2 the design's `active` is 0, the mutant's is 1 and `locked` is
+0 in both. At the edge that ends cycle c + 2 `active` is set in both, and `locked` takes `chain_head` or a
+header in the upstream stage, which the reset has cleared, so `locked` rises in cycle c + 4 at the
+earliest. In every cycle in which the two values of `active` differ, `accepting` is 0, nothing is stored
+and `col_ready` at the top's ports is 0 in both. The same holds however the reset ends, because `locked`
+can rise only at an edge that also sets `active`. A hit offered on quadrant 0 in the first cycle after the
+reset, as in the runs `resets` and `fifo`, is refused by both. Two checks outside the bench back this: an
+induction proof with Yosys (`sat -tempinduct` after `clk2fflogic`, on a copy of the RTL with the SRAM and
+clock-gate cells replaced by stand-ins) that `locked` implies `active` under any inputs and clock order,
+and the design and the mutant run side by side through every bench run with the same outputs in every
+cycle. Neither is part of the repository.
 
 Partition mutant 15 takes the reset off `pending_valid` of group 31. Let a hit be accepted on group 31 in
 cycle c - 1, so that `pending_valid` is 1 in cycle c, and let `rst_n` fall during cycle c. The design
