@@ -417,3 +417,13 @@ first column. Slack figures are in ns at the slow corner for setup and the fast 
      - 73
      - 276 (m4.2), 39 (router)
      - 198,108
+   * - r17_straps_across_blocks.rst
+     - d4e43ee
+     - revati_rdo
+     - sign-off (make signoff, clean clone)
+     - +0.065
+     - 0
+     - +0.065
+     - 34
+     - 0
+     - 197,617

@@ -24,31 +24,41 @@ figure marked *estimate* rests on an unrouted database, ideal clocks or the SRAM
 
 | Target (specification) | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Sign-off, partition `rdo_quadrant` | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on the 869.86 x 622.88 um outline, rebuilt by make in a clean clone of commit 003c81f on a new machine (setup +0.427 ns, hold +0.079 ns, as in r14) | `make` and `signoff run`, [r16](runs/r16_repair_on_global_routes.rst) | closed |
-| Sign-off, top `revati_rdo` | SIGNOFF PASS | not yet: SIGNOFF FAIL on the r16 build (make, routed repair stage included), 22 checks passed, levels among them; failed routing (met4 spacing at the SRAMs' `dout1` edge to the blockages that stood in for their obstructions, the grid against the partitions' obstruction, one met5 short from the routed repair), macros and slack only on their pending rows of the time, which are removed here, and record; open drc (540 m4.2 markers, 276 of them at the places of r15), lvs (444 at the blocks' edges, 1 short), electrical (49 slew pins, worst 0.80 ns, and one SRAM `dout1` at 32.87 fF) and goals (die area) | `signoff run`, [r16](runs/r16_repair_on_global_routes.rst) | open |
-| Setup at ss, 1.60 V, 100 C, 5% OCV, 13.333 ns | slack >= 0 | partition +0.427 ns (extracted, sign-off, this session's clean clone of 003c81f, [r16](runs/r16_repair_on_global_routes.rst)); top +0.025 ns (sign-off of the r16 build (make, stage by stage in a clean clone of 003c81f top built from its floorplan at eab7252 and from global route at ea0547c; routed repair stage included)) | r16 | partition closed, top met |
-| Hold at the fast corner | slack >= 0 | partition +0.079 ns; top +0.101 ns (sign-off, same builds as the row above) | r16 | met at both levels |
-| Flat timing through both levels | slack >= 0 | setup +0.035 ns at ss in `func` (`u_bin_writer0.write_bin[2]`); hold +0.086 ns at ff; `shift` met at both corners (setup +8.433 ns at ss, hold +0.086 ns at ff); on the r16 build (make, stage by stage in a clean clone of 003c81f top built from its floorplan at eab7252 and from global route at ea0547c; routed repair stage included) | `scripts/own_flat_timing.tcl`, [r16](runs/r16_repair_on_global_routes.rst) | met |
+| Sign-off, partition `rdo_quadrant` | SIGNOFF PASS | SIGNOFF PASS, 27 checks, rebuilt by one `make signoff` from a clean clone of d4e43ee (setup +0.427 ns, hold +0.079 ns) | `make signoff`, [r17](runs/r17_straps_across_blocks.rst) | closed |
+| Sign-off, top `revati_rdo` | SIGNOFF PASS | not yet: SIGNOFF FAIL in the same `make signoff` run, 24 checks passed; routing, drc and lvs failed only on their pending rows of the time (now removed, the three are clean); open electrical (103 slew pins, worst 0.644 ns, and one SRAM `dout1` at 27.93 fF against 27.56) and goals (die area) | `signoff run`, [r17](runs/r17_straps_across_blocks.rst) | open |
+| Setup at ss, 1.60 V, 100 C, 5% OCV, 13.333 ns | slack >= 0 | partition +0.427 ns; top +0.065 ns (sign-off, extracted) | [r17](runs/r17_straps_across_blocks.rst) | met at both levels |
+| Hold at the fast corner | slack >= 0 | partition +0.079 ns; top +0.065 ns (sign-off) | [r17](runs/r17_straps_across_blocks.rst) | met at both levels |
+| Flat timing through both levels | slack >= 0 | `func`: setup +0.076 ns at ss (`u_bin_writer0.write_bin[2]`), hold +0.084 ns at ff; `shift`: setup +8.323 ns at ss, hold met at both corners | `scripts/own_flat_timing.tcl`, [r17](runs/r17_straps_across_blocks.rst) | met |
 | Chain throughput | 2.4 Gb/s | 2.4001 Gb/s | bench `+test=workload`, commit 35db900 | closed |
 | Chain latency | 4 cycles | 4 (2 without bypass) | bench, largest over all runs | closed |
 | First local word after the upstream trailer | 5 cycles | 4 (2 without bypass) | bench | closed |
 | Burst of 32 x FIFO_DEPTH hits, hits lost | 0 | 0 | bench `+test=burst` | closed |
-| Clock insertion, flop and SRAM pins, both levels | 6.0 ns | routed, flat: 4.813 ns at ss and 1.761 ns at ff for `clk`, 4.472 ns and 1.684 ns for `ring_clk`, over 23,588 flip-flop and SRAM clock pins, on the r16 build (make, stage by stage in a clean clone of 003c81f top built from its floorplan at eab7252 and from global route at ea0547c; routed repair stage included) | `scripts/own_flat_timing.tcl`, [r16](runs/r16_repair_on_global_routes.rst) | met |
-| Clock skew, whole domain | 0.7 ns | routed, flat: `clk` 0.625 ns at ss (earliest `u_config_regs.captured_config[115]` at 4.188 ns) and 0.236 ns at ff; `ring_clk` 0.214 ns at ss and 0.092 ns at ff; on the r16 build (make, stage by stage in a clean clone of 003c81f top built from its floorplan at eab7252 and from global route at ea0547c; routed repair stage included) | `scripts/own_flat_timing.tcl`, [r16](runs/r16_repair_on_global_routes.rst) | met |
-| Hold buffers | under 8% of cell area | partition 2.0%; top 0.46%, flat 1.80% (r16, the copy finished with no routed repair round) | `scripts/own_targets.tcl`, [r16](runs/r16_repair_on_global_routes.rst) | met |
+| Clock insertion, flop and SRAM pins, both levels | 6.0 ns | routed, flat: 4.850 ns at ss and 1.780 ns at ff for `clk`, 4.589 ns and 1.713 ns for `ring_clk`, over 23,588 flip-flop and SRAM clock pins | `scripts/own_flat_timing.tcl`, [r17](runs/r17_straps_across_blocks.rst) | met |
+| Clock skew, whole domain | 0.7 ns | routed, flat: `clk` 0.722 ns at ss (earliest `u_bin_ram0.write_data[31]` at 4.128 ns) and 0.270 ns at ff; `ring_clk` 0.239 ns at ss and 0.094 ns at ff (0.625 ns for `clk` at ss in r16) | `scripts/own_flat_timing.tcl`, [r17](runs/r17_straps_across_blocks.rst) | open at ss for `clk` |
+| Hold buffers | under 8% of cell area | partition 2.0%; top 0.36%, flat 1.79% | `scripts/own_targets.tcl`, [r17](runs/r17_straps_across_blocks.rst) | met |
 | Utilization, partitions | 50% | 50.0% at floorplan sizing, 253,980 um2 of cells routed on a 541,820 um2 die | partition sign-off, r13 | closed |
 | Utilization, top's free area | 45% | 19.1% of the free rows on the routed top of r16 (the copy finished with no routed repair round), with the middle gap at 61.1%. At most about 47% with strips of zero height at 3 to 1 (`doc/plan.rst`, Main sizes) | `scripts/own_targets.tcl`, [r16](runs/r16_repair_on_global_routes.rst) | open |
 | Channels between partitions | at most 40 um | 39.10 um | top floorplan, r13 | met |
-| Static IR drop, both levels added | 3% per rail | partition 0.023% (VPWR) and 0.016% (VGND); top 0.859% (VPWR) and 0.715% (VGND), with each partition at its own run's power with the supply at the five spine feet on the bottom edge; both levels added 0.881% (VPWR) and 0.731% (VGND), on the r16 build | `signoff` ir, `scripts/own_ir_sum.py`, [r16](runs/r16_repair_on_global_routes.rst) | met |
+| Static IR drop, both levels added | 3% per rail | top at sign-off 1.07%; both levels added 1.093% (VPWR) and 1.04% (VGND), with the supply at the five spine feet on the bottom edge | `signoff` ir, `scripts/own_ir_sum.py`, [r17](runs/r17_straps_across_blocks.rst) | met |
 | Partition cells (estimate 16,000) | FIFO_DEPTH 4 to 12 | 16,531 at FIFO_DEPTH 4 | synthesis ([r01](runs/r01_fifo_depth.rst)) | set |
 | Top's own cells (estimate 14,000) | | 12,085 at synthesis | synthesis | recorded |
 | Outline, about 3 to 1 | 3 to 1 | 3,674.9 x 1,229.4 um, 2.99 to 1, measured on the routed top of r16 by the targets script, with the partition widened to 869.86 um (r13) | `scripts/own_targets.tcl`, [r16](runs/r16_repair_on_global_routes.rst) | met, top not signed off |
-| Top global route | no overflow | 73 overflows (r16) before the repair round on the global routes; the detailed router resolves them, and the first route converges in 14 passes with no antenna nets after three repair rounds | r15, [r16](runs/r16_repair_on_global_routes.rst) | open |
+| Top global route | no overflow | 34 overflows before the repair round on the global routes; the detailed router resolves them, and the first route converges with no antenna nets after three repair rounds | [r17](runs/r17_straps_across_blocks.rst) | open |
 | Scan shift, partition | every chain flushes | 8 chains of 677 to 678 flops flush intact | `scripts/own_scan_sim.py rdo_quadrant`, commit cd41b07 | closed in the partition |
 | Scan shift, top | every chain flushes | 37 chains (32 partition chains through the top, 4 `clk` chains, 1 `ring_clk` chain) flush intact, 77 items | `scripts/own_scan_sim.py revati_rdo` on the routed netlists of r16 | met |
 | Four-state simulation | no unknown control output after reset | 0 unknown samples of 4,752 | `scripts/own_xprop.py` in CI | closed |
 | Mutants | 26 of 30, 14 of 20 | top 27/30 and 20/20 (r16: survivors 6, 13 and 26); partition 29/30 and 20/20 with its own-port bench (28/30 and 19/20 at a release, which counts the top-level bench only) | `signoff --only mutants` | met, survivors listed |
 | Coverage | 90% lines and branches | top 99.6% and 98.4%; partition 100% and 100% | `signoff --only coverage` | closed |
+
+One `make signoff` from a clean clone of d4e43ee rebuilt both levels to GDS with no stage run by hand (r17).
+The power grid stage had run the strip straps of met4 across the partitions and SRAMs, whose routing
+views carry no met4 obstruction, and those straps were the cause of the m4.2 markers, the LVS faults at
+the blocks' inner met4 and the supply shorts of r15 and r16. They are now cut back to the blocks' halos,
+and the SRAMs' pin-edge blockages are grown to the 0.4 um that wide met4 needs. Routing, drc and lvs are
+clean. The detailed route now fails on a violation that it leaves, and the routed repair round, which left
+one, was dropped. Open on the top are 103 slew pins (the long nets run on met1 through the thin strips),
+one SRAM `dout1` at 1.3% over its capacitance limit, the flat skew of `clk` at ss (0.722 ns) and the
+die-area and free-area goals. The hand-off views in `views/` are still those of r16.
 
 The partition was widened to 869.86 x 622.88 um, so that the top keeps 3 to 1 with the 190 um of strips
 that route, and signed off again (r13). On that outline (3,674.9 x 1,229.4 um, 2.99 to 1) the merge, the
