@@ -88,6 +88,7 @@ export PLACE_ANCHOR_TCL =
 export MIDDLE_GAP_REGISTERS =
 export SCAN_EXCLUDE_RESET_SYNCHRONIZERS =
 export CTS_LEVEL_TCL =
+export ECO_CLOCK_TCL =
 export ROUTING_VIEW_LAYER =
 include flow/$(LEVEL).mk
 
@@ -287,6 +288,8 @@ $(BUILD_DIR)/stamps/eco: $(BUILD_DIR)/5_route.odb $(CONSTRAINTS) FORCE
 	@$(STAMP) $@ flow/eco.tcl $(OPENROAD_SCRIPTS) $< $(CONSTRAINTS) \
 	  $(call settings,$(COMMON_SETTINGS) $(ROUTE_SETTINGS) ECO_ROUNDS) \
 	  $(call given_settings,GRT_ALLOW_CONGESTION GRT_REPAIR_CONGESTION_ITERATIONS) \
+	  $(if $(ECO_CLOCK_TCL),$(ECO_CLOCK_TCL) $(CTS_LEVEL_TCL) $(LEVEL_SCRIPTS) scripts/fanout_tree.tcl \
+	    $(call settings,ECO_CLOCK_TCL CTS_LEVEL_TCL $(CTS_SETTINGS))) \
 	  $(TOOL_VERSIONS)
 
 # Each round reads the last one's database and extracted wires, and the

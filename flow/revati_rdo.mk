@@ -155,6 +155,9 @@ export ANTENNA_ROUTE_ROUNDS = 3
 # Each routed repair round either repairs timing or, once timing is met,
 # the antennas that the last route left, so rounds come in pairs
 export ECO_ROUNDS = 4
+# The first routed round balances the register tree again on the extracted
+# wires, with the tree script's window and skew buffers
+export ECO_CLOCK_TCL = flow/revati_rdo/eco_clock.tcl
 # One repair round on the global routes. Left to the routed database, the
 # repair of 383 slew and 14 capacitance misses and 95 hold buffers rerouted
 # 1,145 nets, and the incremental detailed route did not converge in 64

@@ -279,9 +279,12 @@ proc place_buffer { buffer x y } {
 
 # Estimate the wires again and update the timing
 # After buffers move, the timer keeps some of the old delays until a full
-# update.
+# update. On a routed design the extracted wires stay, and a new net counts
+# only its pins.
 proc update_clock_estimates { } {
-  estimate_parasitics -placement
+  if { ![info exists ::clock_wires_extracted] } {
+    estimate_parasitics -placement
+  }
   sta::find_timing -full_update
 }
 
@@ -546,7 +549,7 @@ proc repair_clock_slews { } {
 # The tree's branches run to strips of different length, which left the
 # top's registers 0.5 ns apart on the main clock, and the ring clock's
 # registers in the two end blocks 0.78 ns apart (runs/r15).
-proc balance_register_tree { port } {
+proc balance_register_tree { port { prefix skew } } {
   global partition_master
   set master [[ord::get_db] findMaster $::env(CTS_SKEW_BUFFER)]
   set added 0
@@ -595,11 +598,12 @@ proc balance_register_tree { port } {
     foreach inst $early {
       set input [$inst findITerm A]
       lassign [$input getAvgXY] found x y
-      add_clock_buffer [$input getNet] [list $input] $master $x $y ${port}_skew_$added
+      add_clock_buffer [$input getNet] [list $input] $master $x $y ${port}_${prefix}_$added
       incr added
     }
   }
   puts "clock_tree: $added buffers delay early branches of the register tree of $port"
+  return $added
 }
 
 # Delay the earlier of the register trees below and above the SRAM row, with
