@@ -15,6 +15,14 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 source scripts/parasitics.tcl
+
+# Estimate every net from the placement, then read the extracted wires over
+# the estimates
+# The repair estimates each net that it changes, and without an estimate in
+# the session it takes those nets for wires of no length (EST-0027). In the
+# first round on the top of r17 it then drove 650 to 820 um runs, most of
+# them on met1, from a buf_6, and the slew there reached 0.83 ns.
+estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(BUILD_DIR)/${input}_$corner.spef
 }
