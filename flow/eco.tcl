@@ -22,10 +22,13 @@ source scripts/parasitics.tcl
 # the session it takes those nets for wires of no length (EST-0027). In the
 # first round on the top of r17 it then drove 650 to 820 um runs, most of
 # them on met1, from a buf_6, and the slew there reached 0.83 ns.
-estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(BUILD_DIR)/${input}_$corner.spef
+proc read_wires { input } {
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(BUILD_DIR)/${input}_$corner.spef
+  }
 }
+read_wires $input
 set reports $::env(REPORTS_DIR)
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
@@ -116,9 +119,12 @@ if { $antennas > 0 && ($timing_met || $last_round) } {
   }
   global_route -start_incremental {*}$incremental
 
-  # Rebalance the clock in the first round, where the level asks for it
+  # Rebalance the clock in the first round, where the level asks for it,
+  # and estimate the wires again, since the repair refuses to start while
+  # nets that the new buffers changed have no estimate (EST-0104)
   if { $::env(ECO_ROUND) == 1 && $::env(ECO_CLOCK_TCL) ne "" } {
     source $::env(ECO_CLOCK_TCL)
+    read_wires $input
   }
 
   # Free the antenna buffers for the slew and capacitance repair, which stops
