@@ -114,7 +114,11 @@ if { $antennas > 0 && ($timing_met || $last_round) } {
   # Repair with the routed wires' parasitics, then place the new and resized
   # cells around the others, which are locked where they stand
   set incremental {}
-  if { $::env(GRT_REPAIR_CONGESTION_ITERATIONS) ne "" } {
+  set end_congestion $congestion
+  if { $::env(ECO_CONGESTION_ITERATIONS) ne "" } {
+    set incremental [list -congestion_iterations $::env(ECO_CONGESTION_ITERATIONS)]
+    set end_congestion {}
+  } elseif { $::env(GRT_REPAIR_CONGESTION_ITERATIONS) ne "" } {
     set incremental [list -congestion_iterations $::env(GRT_REPAIR_CONGESTION_ITERATIONS) {*}$congestion]
   }
   global_route -start_incremental {*}$incremental
@@ -184,7 +188,7 @@ if { $antennas > 0 && ($timing_met || $last_round) } {
     }
   }
   puts "eco: round $::env(ECO_ROUND) changed [dict size $changed] nets, $unwired of them routed before"
-  global_route -end_incremental {*}$congestion
+  global_route -end_incremental {*}$end_congestion
   file delete $reports/eco_drc.rpt
   detailed_route -output_drc $reports/eco_drc.rpt {*}$route_args
 }

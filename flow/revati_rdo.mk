@@ -158,6 +158,12 @@ export ECO_ROUNDS = 4
 # The first routed round balances the register tree again on the extracted
 # wires, with the tree script's window and skew buffers
 export ECO_CLOCK_TCL = flow/revati_rdo/eco_clock.tcl
+# The routed repair rounds route the nets that they change with 30
+# congestion iterations and no overflow. With two iterations and overflow
+# allowed, the global router ran such nets on met4 through the SRAMs'
+# blockages, and the detailed router then jogged them on met5 onto the supply
+# strap at the SRAM row's bottom edge, which dropped the round.
+export ECO_CONGESTION_ITERATIONS = 30
 # One repair round on the global routes. Left to the routed database, the
 # repair of 383 slew and 14 capacitance misses and 95 hold buffers rerouted
 # 1,145 nets, and the incremental detailed route did not converge in 64
