@@ -61,6 +61,165 @@ The ring returns the same way, from ``ring_out_*`` of segment 11 and
 ``ring_byp_out_*`` of segment 10, so that the controller can read the ring
 back.
 
+Pins
+====
+
+Every signal pin stands on the block's edge, and the abstract gives its box.
+The figures below are those of the routed block of r17, as the hand-off check
+reads them from the abstract.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 10 68
+
+   * - Edge
+     - Layer
+     - Pins
+     - Ports
+   * - Top
+     - met2
+     - 2,048
+     - ``col_valid``, ``col_ready`` and ``col_addr`` of the 128 column
+       groups, each quadrant's 32 groups above its partition
+   * - Left
+     - met3
+     - 97
+     - ``chain_in_*``, ``byp_in_*``, ``ring_clk``, ``ring_rst_n``,
+       ``ring_in_*`` and ``ring_byp_in_*``
+   * - Right
+     - met3
+     - 95
+     - ``chain_out_*``, ``byp_out_*``, ``ring_out_*`` and ``ring_byp_out_*``
+   * - Bottom
+     - met2
+     - 77
+     - ``clk`` and ``rst_n`` at the centre, ``scan_en``, ``scan_in[36:0]``
+       and ``scan_out[36:0]``
+
+Supply
+======
+
+``VPWR`` and ``VGND`` enter from the backbone along the bottom edge. Connect
+each net at the foot of the block's five met4 spines, at these points of the
+bottom edge (x in um from the block's left edge, y = 1.0 um):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Net
+     - Points on met4
+   * - ``VPWR``
+     - 25.55, 934.51, 1,843.47, 2,752.43, 3,661.39
+   * - ``VGND``
+     - 13.55, 922.51, 1,831.47, 2,740.43, 3,649.39
+
+The abstract also gives both nets on met1, met4 and met5 over the block. The
+3% static drop of the requirements is shared as 1% inside the partition and
+2% in the top's grid, with 8 mW in each SRAM. On the routed block of r17
+sign-off's static analysis, fed at those ten points, read 1.07% at the top,
+and the two levels added gave 1.093% on ``VPWR`` and 1.04% on ``VGND``, with
+115.2 mW for the whole block at the activity of the bench's sustained
+workload.
+
+Clock
+=====
+
+``clk`` enters at the bottom centre. Its tree runs as a trunk along the chain
+corridor, feeds the four partitions' clock pins through matched branches, and
+hangs the top's registers and the eight SRAM clock pins on branches delayed to
+the partitions' insertion delay. ``ring_clk`` enters on the left edge and has
+a tree of its own. The neighbouring segments rely on the insertion delay,
+because the chain and ring ports are timed against the clock at the port
+flops. The figures below are from flat timing of the routed databases of
+r17, late, with 5% derate, over every flip-flop and SRAM clock pin. The
+typical corner was not measured.
+
+.. list-table:: Flat clock arrival, r17, in ns
+   :header-rows: 1
+   :widths: 16 22 12 14 14 12
+
+   * - Clock
+     - Corner
+     - Sinks
+     - Latest (insertion)
+     - Mean
+     - Skew
+   * - ``clk``
+     - ss, 1.60 V, 100 C
+     - 23,588
+     - 4.850
+     - 4.614
+     - 0.722
+   * - ``clk``
+     - ff, 1.95 V, -40 C
+     - 23,588
+     - 1.780
+     - 1.697
+     - 0.270
+   * - ``ring_clk``
+     - ss
+     - 300
+     - 4.589
+     - 4.443
+     - 0.239
+   * - ``ring_clk``
+     - ff
+     - 300
+     - 1.713
+     - 1.661
+     - 0.094
+
+The skew of ``clk`` at ss is over the 0.7 ns limit on this database. Its
+cause and the flow's fix are in run record r18.
+
+Resets
+======
+
+Both resets are active low and asserted asynchronously, and each is released
+through a synchronizer in its own domain (*Revati-RDO interface*, section
+Resets). At power-up, hold both low until ``clk`` and ``ring_clk`` run, and
+release ``ring_rst_n`` no later than ``rst_n``, since the ``clk`` domain asks
+the ring domain for its configuration as soon as it leaves reset. Then load the
+ring as in Configuration. Each reset may later be given alone.
+
+Scan
+====
+
+The block has 37 scan chains, shifted at 25 MHz with ``scan_en`` high and
+both resets held inactive inside the block. All chain ports are on the bottom
+edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 20 40
+
+   * - Chains
+     - Clock
+     - Flip-flops a chain
+     - Path
+   * - 0 to 31
+     - ``clk``
+     - 677 or 678
+     - ``scan_in[8q+i]`` through chain i of partition q to ``scan_out[8q+i]``
+   * - 32 to 35
+     - ``clk``
+     - 472 or 473
+     - The top's ``clk`` registers
+   * - 36
+     - ``ring_clk``
+     - 294
+     - The ring's registers
+
+Keep-outs
+=========
+
+The abstract blocks li1 to met5 over the whole block, so route nothing across
+it. The block routes on met1 to met5 and leaves no tracks for the chip. Place
+no cell closer than the pins' own boxes at the block's edges, and abut the
+chain and ring connections to the neighbouring segments directly, as Chain and
+ring hookup asks.
+
 Configuration
 =============
 
@@ -232,9 +391,9 @@ first line of every text view and netlist.
 
 ``make handoff_views`` copies the text views (abstract, models, constraints,
 budgets and clock summary) into ``views`` in the repository, with a manifest
-whose first line names the run. The copies there now come from the r10
-databases (commit 90478a3), which precede the final floorplan, and will be
-written again from the final databases.
+whose first line names the run. The copies there now come from the routed
+databases of r17 (``make signoff`` from a clean clone of commit d4e43ee), on
+which the top is not signed off.
 
 Timing the block from its model
 ===============================
@@ -250,11 +409,11 @@ The block's port budgets count from the clock arrival at a reference register,
 which ``revati_rdo_budgets.txt`` names for each clock. To time the model
 against them, add that register's arrival to every input delay and subtract it
 from every output delay, using the late arrival for setup and the early one for
-hold. The arrivals below come from flat timing of the r10 databases by ``make
+hold. The arrivals below come from flat timing of the r17 databases by ``make
 handoff_check``. The flat clock reports give the late arrival at the same
 registers from an extraction of their own, within 5 ps of these.
 
-.. list-table:: Clock arrival at the reference registers, r10, in ns
+.. list-table:: Clock arrival at the reference registers, r17, in ns
    :header-rows: 1
    :widths: 14 38 12 12 12 12
 
@@ -265,26 +424,26 @@ registers from an extraction of their own, within 5 ps of these.
      - ff, late
      - ff, early
    * - ``clk``
-     - ``u_bin_reader3.queue_word2[24]$_DFFE_PP_``
-     - 4.538
-     - 4.106
-     - 1.703
-     - 1.541
+     - ``u_bin_writer2.input_valid$_DFF_PN0_``
+     - 4.420
+     - 3.999
+     - 1.641
+     - 1.485
    * - ``ring_clk``
-     - ``hold_config[60]$_DFFE_PN0P_``
-     - 2.991
-     - 2.706
-     - 1.139
-     - 1.031
+     - ``u_config_ring.stages[142]$_DFFE_PN0P_``
+     - 4.450
+     - 4.026
+     - 1.669
+     - 1.510
 
 A model reads more slack than flat timing in two ways. It keeps no on-chip
 variation inside the block, because the model writer sets the derates aside,
 and your own derates reach its clock-to-output arcs but not its setup and hold
 checks. It also takes the longest path from the clock to each output for hold
 as well as for setup. The table gives the model's slack less flat timing's for
-each port group in the r10 run, at the corner where each check binds.
+each port group in the r17 run, at the corner where each check binds.
 
-.. list-table:: Model against flat timing, r10, in ns
+.. list-table:: Model against flat timing, r17, in ns
    :header-rows: 1
    :widths: 46 27 27
 
@@ -292,38 +451,39 @@ each port group in the r10 run, at the corner where each check binds.
      - Setup, ss
      - Hold, ff
    * - ``chain_in_*``, ``byp_in_*``
-     - 0.114 to 0.191
-     - 0.109 to 0.133
+     - 0.180 to 0.205
+     - 0.121 to 0.131
    * - ``chain_out_*``, ``byp_out_*``
-     - 0.146 to 0.149
-     - -0.032 to -0.031
+     - 0.123 to 0.124
+     - -0.028
    * - ``col_valid``, ``col_addr``
-     - 0.020 to 0.276
-     - 0.146 to 0.176
+     - 0.090 to 0.308
+     - 0.145 to 0.164
    * - ``col_ready``
-     - 0.146 to 0.230
-     - 0.520 to 1.268
+     - 0.177 to 0.195
+     - 0.570 to 1.243
    * - ``ring_in_data``, ``ring_byp_in_data``
-     - 0.137 to 0.244
-     - 0.058 to 0.095
+     - 0.174 to 0.281
+     - 0.129 to 0.170
    * - ``ring_in_shift``, ``ring_in_update``, ``ring_byp_in_shift``,
        ``ring_byp_in_update``, ``ring_byp_in_select``
-     - 0.747 to 0.906
-     - 0.058 to 0.076
+     - 0.541 to 0.579
+     - 0.118 to 0.204
    * - ``ring_out_*``, ``ring_byp_out_*``
-     - 0.036
-     - -0.009
+     - 0.136 to 0.137
+     - -0.031
    * - ``scan_in``
-     - 0.148 to 0.442
-     - 0.073 to 0.150
+     - 0.130 to 0.188
+     - 0.112 to 0.169
    * - ``scan_out``
-     - 0.036 to 0.232
-     - -0.053 to -0.009
+     - 0.123 to 0.196
+     - -0.046 to -0.028
 
 The ring's shift, update and select inputs cross the block on long repeater
-chains of about 16 ns at ss, and 5% of that makes most of their 0.9 ns.
+chains, and the on-chip variation that the model leaves out grows with the
+path, so theirs is the widest setup difference.
 ``col_ready``'s shortest and longest paths from the clock differ by up to
-1.27 ns at ff, and the model gives its hold the longest. Time those ports
+1.24 ns at ff, and the model gives its hold the longest. Time those ports
 flat with the hand-off netlist and parasitics if their margin at the chip
 level is smaller than these figures.
 
@@ -376,14 +536,14 @@ Partition budgets
 The partition is closed against the input and output delays below, measured
 like the block's from the clock arrival at a reference register of its own. Its
 drivers and loads are given in Drivers and loads. The last three columns come
-from flat timing of the r10 databases (commit 90478a3) by ``make
-handoff_check``, as the worst of the four instances. The top's side is the
-time that the top's part of the worst setup path at ss takes, from the
-reference register's clock arrival to an input pin, or from an output pin to
-the next edge less the setup uncertainty, so you can hold it against the delay.
-These figures will be measured again on the final floorplan.
+from flat timing of the r17 databases (``make signoff`` from a clean clone of
+commit d4e43ee) by ``make handoff_check``, as the worst of the four
+instances. The top's side is the time that the top's part of the worst setup
+path at ss takes, from the reference register's clock arrival to an input
+pin, or from an output pin to the next edge less the setup uncertainty, so you
+can hold it against the delay.
 
-.. list-table:: Partition port delays and flat timing, r10, in ns
+.. list-table:: Partition port delays and flat timing, r17, in ns
    :header-rows: 1
    :widths: 16 10 38 12 12 12
 
@@ -400,74 +560,75 @@ These figures will be measured again on the final floorplan.
      - none
      - none
    * - ``rst_n``
-     - 3.0 in
+     - 7.5 in
      - The top's synchronized ``clk`` reset, a register output on a buffer
-       tree over the four partitions
-     - 4.684
-     - 5.716
-     - 1.058
+       tree over the four partitions, which arrived up to 7.0 ns after the
+       mean clock at global route (run record r14)
+     - 4.119
+     - 6.478
+     - 1.307
    * - ``ts[10:0]``
-     - 3.0 in
-     - The timebase register in the corridor, through an SRAM gap to the
-       partition's bottom edge
-     - 4.164
-     - -0.031
-     - 0.736
+     - 5.0 in
+     - The timebase register in the middle gap, through the write strip to
+       the partition's bottom edge, up to 4.5 ns at global route (r14)
+     - 3.734
+     - 1.554
+     - 0.542
    * - ``col_mask[31:0]``
      - 3.0 in
      - The configuration registers beside each bin writer in the write strip
-     - 0.867
-     - 3.910
-     - 0.307
+     - 0.799
+     - 3.851
+     - 0.236
    * - ``col_valid[31:0]``
      - 5.5 in
      - The top's 4.7 ns port budget plus the column-port buffer and wire
-     - 5.573
-     - 3.182
-     - 0.117
+     - 4.979
+     - 3.233
+     - 0.126
    * - ``col_addr[447:0]``
      - 5.5 in
      - As ``col_valid``
-     - 4.625
-     - 1.529
-     - 0.032
+     - 4.800
+     - 1.507
+     - 0.252
    * - ``col_ready[31:0]``
      - 5.5 out
      - The top's 4.7 ns port budget plus the column-port buffer and wire
-     - 5.586
-     - 1.744
-     - 0.665
+     - 5.476
+     - 1.361
+     - 0.624
    * - ``hit_valid``
      - 2.5 out
      - The wire down to the bin writer's input register in the write strip
-     - 11.589
-     - 0.528
-     - 0.220
+     - 9.590
+     - 2.273
+     - 0.352
    * - ``hit_word[31:0]``
      - 2.5 out
      - As ``hit_valid``
-     - 1.113
-     - 10.451
-     - 0.154
+     - 2.424
+     - 9.700
+     - 0.084
    * - ``hit_bin[2:0]``
      - 2.5 out
      - As ``hit_valid``
-     - 1.296
-     - 10.595
-     - 0.194
+     - 1.366
+     - 10.611
+     - 0.081
    * - ``scan_in[7:0]``
      - 7.333 in
      - 55% of the period, for the chain's wire from the top's scan ports at
        the bottom edge
-     - 7.178
-     - 2.743
-     - 0.408
+     - 7.829
+     - 2.421
+     - 0.375
    * - ``scan_out[7:0]``
      - 7.333 out
      - As ``scan_in``
-     - 9.482
-     - 1.997
-     - 0.622
+     - 9.001
+     - 2.667
+     - 0.547
    * - ``scan_en``
      - none
      - Held by case analysis in both modes
@@ -475,20 +636,14 @@ These figures will be measured again on the final floorplan.
      - none
      - none
 
-Six groups take more on the top's side than their delay. ``ts`` takes
-4.16 ns of its 3.0 ns, and its paths into the arbiter's request registers miss
-setup by 0.031 ns at ss in flat timing, although the partition's own sign-off
-passes them. On the 2.99 to 1 floorplan ``ts`` arrives up to 4.5 ns and
-``rst_n`` up to 7.0 ns after the mean clock at global route, so their delays
-are now 5.0 and 7.5 ns, and the partition is closed for them (run record
-r14). The table keeps the delays and slacks of r10 until the top on that
-floorplan is timed flat. ``hit_valid`` also feeds the merge's count of held words in the
-middle of the corridor, a path that takes 11.6 ns on the top's side. The 2.5 ns
-was meant for the wire to the bin writer, and because the partition's side is a
-register output, flat timing still leaves 0.53 ns. ``rst_n`` takes 4.68 ns
-through its buffer tree and reaches only asynchronous pins, with 5.7 ns left.
-``col_valid`` and ``col_ready`` are 0.07 and 0.09 ns over, and ``scan_out``
-2.15 ns over, all with positive slack.
+Three groups take more on the top's side than their delay, all with positive
+slack in flat timing. ``hit_valid`` also feeds the merge's count of held words
+in the middle gap, a path that takes 9.6 ns on the top's side. The 2.5 ns was
+meant for the wire to the bin writer, and because the partition's side is a
+register output, flat timing still leaves 2.27 ns. ``scan_in`` and
+``scan_out`` run from and to the top's scan ports at the bottom edge and take
+7.8 and 9.0 ns of their 7.333 ns, with 2.4 and 2.7 ns left at the functional
+period. In the shift mode their period is 40 ns.
 
 This flat timing reads the block's constraints as the hand-off writes them,
 with the block's port delays counted from a register of the top. The project's
