@@ -427,3 +427,13 @@ first column. Slack figures are in ns at the slow corner for setup and the fast 
      - 34
      - 0
      - 197,617
+   * - r18_routed_clock_and_repair.rst (r17's routed top through the ECO stage, on a copy)
+     - 02f6ebc from the routed database of d4e43ee
+     - revati_rdo
+     - finish; sign-off timing and electrical only: timing passes, electrical open (31 slew pins, one SRAM dout1 at 27.61 fF); flat timing 28 of 28 items pass
+     - +0.254
+     - 0
+     - +0.101
+     - 34 (r17)
+     - not run
+     - not measured

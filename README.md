@@ -11,86 +11,68 @@ An 8-bit register ring on its own clock holds the configuration. The block is bu
 
 The routed top level on its 3,674.9 x 1,229.4 um floorplan (2.99 to 1), metal layers: the four partitions
 in the top row over the four SRAMs, the merge and the chain's registers in the middle gap, and the top's
-other logic in the write strip and the chain corridor. The picture is of the routed top of r16, finished
-with no routed repair round.
+other logic in the write strip and the chain corridor. The picture is of the routed top of r17.
 
 The specification is in `doc/` (start with `doc/interface.rst` and `doc/plan.rst`). Run records are in
 `runs/`, and open items with their figures in `signoff/pending`.
 
 ## Status
 
-The design is **not signed off**. The figures below name the commit and the run that produced them. A
-figure marked *estimate* rests on an unrouted database, ideal clocks or the SRAM's typical-only model.
+The design is **not signed off**, and release 1.0 is not yet marked. The figures below name the commit and
+the run that produced them. A figure marked *estimate* rests on an unrouted database, ideal clocks or the
+SRAM's typical-only model. The last complete `make signoff` from a clean clone is r17 (commit d4e43ee).
+r18 took the routed top of r17 through the routed repair stage of commit 02f6ebc, on a copy, and then through
+the finish stage, sign-off's timing and electrical groups and the project's flat timing; its figures are
+marked r18.
 
 | Target (specification) | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Sign-off, partition `rdo_quadrant` | SIGNOFF PASS | SIGNOFF PASS, 27 checks, rebuilt by one `make signoff` from a clean clone of d4e43ee (setup +0.427 ns, hold +0.079 ns) | `make signoff`, [r17](runs/r17_straps_across_blocks.rst) | closed |
-| Sign-off, top `revati_rdo` | SIGNOFF PASS | not yet: SIGNOFF FAIL in the same `make signoff` run, 24 checks passed; routing, drc and lvs failed only on their pending rows of the time (now removed, the three are clean); open electrical (103 slew pins, worst 0.644 ns, and one SRAM `dout1` at 27.93 fF against 27.56) and goals (die area) | `signoff run`, [r17](runs/r17_straps_across_blocks.rst) | open |
-| Setup at ss, 1.60 V, 100 C, 5% OCV, 13.333 ns | slack >= 0 | partition +0.427 ns; top +0.065 ns (sign-off, extracted) | [r17](runs/r17_straps_across_blocks.rst) | met at both levels |
-| Hold at the fast corner | slack >= 0 | partition +0.079 ns; top +0.065 ns (sign-off) | [r17](runs/r17_straps_across_blocks.rst) | met at both levels |
-| Flat timing through both levels | slack >= 0 | `func`: setup +0.076 ns at ss (`u_bin_writer0.write_bin[2]`), hold +0.084 ns at ff; `shift`: setup +8.323 ns at ss, hold met at both corners | `scripts/own_flat_timing.tcl`, [r17](runs/r17_straps_across_blocks.rst) | met |
+| Sign-off, partition `rdo_quadrant` | SIGNOFF PASS | SIGNOFF PASS, 27 checks, rebuilt by one `make signoff` from a clean clone of d4e43ee (setup +0.427 ns, hold +0.079 ns), and again with the same figures from a clean clone of 3faf3bb, whose run was stopped after the partition | `make signoff`, [r17](runs/r17_straps_across_blocks.rst), [r18](runs/r18_routed_clock_and_repair.rst) | closed |
+| Sign-off, top `revati_rdo` | SIGNOFF PASS | not yet: SIGNOFF FAIL in r17, 24 checks passed; routing, drc and lvs failed only on their pending rows of the time (now removed, the three are clean); open electrical and goals (die area). r18: timing groups pass, electrical open with 31 slew pins (worst 0.667 ns) and one SRAM `dout1` at 27.61 fF against 27.56 | `signoff run`, [r17](runs/r17_straps_across_blocks.rst); `signoff run --only timing,electrical`, [r18](runs/r18_routed_clock_and_repair.rst) | open |
+| Setup at ss, 1.60 V, 100 C, 5% OCV, 13.333 ns | slack >= 0 | partition +0.427 ns; top +0.065 ns (r17), +0.254 ns (r18) (sign-off, extracted) | [r17](runs/r17_straps_across_blocks.rst), [r18](runs/r18_routed_clock_and_repair.rst) | met at both levels |
+| Hold at the fast corner | slack >= 0 | partition +0.079 ns; top +0.065 ns (r17), +0.101 ns (r18) (sign-off) | [r17](runs/r17_straps_across_blocks.rst), [r18](runs/r18_routed_clock_and_repair.rst) | met at both levels |
+| Flat timing through both levels | slack >= 0 | r18: `func` setup +0.269 ns at ss (`u_bin_writer0.write_bin[2]`), hold +0.086 ns at ff; `shift` setup +8.459 ns at ss, hold +0.086 ns at ff (r17: `func` +0.076 and +0.084 ns) | `scripts/own_flat_timing.tcl`, [r17](runs/r17_straps_across_blocks.rst), [r18](runs/r18_routed_clock_and_repair.rst) | met |
 | Chain throughput | 2.4 Gb/s | 2.4001 Gb/s | bench `+test=workload`, commit 35db900 | closed |
 | Chain latency | 4 cycles | 4 (2 without bypass) | bench, largest over all runs | closed |
 | First local word after the upstream trailer | 5 cycles | 4 (2 without bypass) | bench | closed |
 | Burst of 32 x FIFO_DEPTH hits, hits lost | 0 | 0 | bench `+test=burst` | closed |
-| Clock insertion, flop and SRAM pins, both levels | 6.0 ns | routed, flat: 4.850 ns at ss and 1.780 ns at ff for `clk`, 4.589 ns and 1.713 ns for `ring_clk`, over 23,588 flip-flop and SRAM clock pins | `scripts/own_flat_timing.tcl`, [r17](runs/r17_straps_across_blocks.rst) | met |
-| Clock skew, whole domain | 0.7 ns | routed, flat: `clk` 0.722 ns at ss (earliest `u_bin_ram0.write_data[31]` at 4.128 ns) and 0.270 ns at ff; `ring_clk` 0.239 ns at ss and 0.094 ns at ff (0.625 ns for `clk` at ss in r16) | `scripts/own_flat_timing.tcl`, [r17](runs/r17_straps_across_blocks.rst) | open at ss for `clk` |
+| Clock insertion, flop and SRAM pins, both levels | 6.0 ns | routed, flat, r18: `clk` 4.855 ns at ss and 1.782 ns at ff, `ring_clk` 4.522 ns and 1.692 ns, over 23,588 flip-flop and SRAM clock pins | `scripts/own_flat_timing.tcl`, [r17](runs/r17_straps_across_blocks.rst), [r18](runs/r18_routed_clock_and_repair.rst) | met |
+| Clock skew, whole domain | 0.7 ns | routed, flat, r18: `clk` 0.451 ns at ss and 0.168 ns at ff (r17: 0.722 ns at ss, earliest `u_bin_ram0.write_data[31]`); `ring_clk` 0.234 ns and 0.093 ns | `scripts/own_flat_timing.tcl`, [r18](runs/r18_routed_clock_and_repair.rst) | met in r18, not yet in a clean-clone run |
 | Hold buffers | under 8% of cell area | partition 2.0%; top 0.36%, flat 1.79% | `scripts/own_targets.tcl`, [r17](runs/r17_straps_across_blocks.rst) | met |
 | Utilization, partitions | 50% | 50.0% at floorplan sizing, 253,980 um2 of cells routed on a 541,820 um2 die | partition sign-off, r13 | closed |
-| Utilization, top's free area | 45% | 19.1% of the free rows on the routed top of r16 (the copy finished with no routed repair round), with the middle gap at 61.1%. At most about 47% with strips of zero height at 3 to 1 (`doc/plan.rst`, Main sizes) | `scripts/own_targets.tcl`, [r16](runs/r16_repair_on_global_routes.rst) | open |
+| Utilization, top's free area | 45% | 19.1% of the free rows on the routed tops of r16 and r17, with the middle gap at 61.1%. At most about 47% with strips of zero height at 3 to 1 (`doc/plan.rst`, Main sizes) | `scripts/own_targets.tcl`, [r17](runs/r17_straps_across_blocks.rst) | open after three attempts (r11 to r13) |
+| Die area (locked goal) | at most 3,720,000 um2 | 4,518,100 um2 (3,674.9 x 1,229.4 um) | `signoff` goals, [r17](runs/r17_straps_across_blocks.rst) | open after three attempts (r11 to r13) |
 | Channels between partitions | at most 40 um | 39.10 um | top floorplan, r13 | met |
 | Static IR drop, both levels added | 3% per rail | top at sign-off 1.07%; both levels added 1.093% (VPWR) and 1.04% (VGND), with the supply at the five spine feet on the bottom edge | `signoff` ir, `scripts/own_ir_sum.py`, [r17](runs/r17_straps_across_blocks.rst) | met |
 | Partition cells (estimate 16,000) | FIFO_DEPTH 4 to 12 | 16,531 at FIFO_DEPTH 4 | synthesis ([r01](runs/r01_fifo_depth.rst)) | set |
 | Top's own cells (estimate 14,000) | | 12,085 at synthesis | synthesis | recorded |
-| Outline, about 3 to 1 | 3 to 1 | 3,674.9 x 1,229.4 um, 2.99 to 1, measured on the routed top of r16 by the targets script, with the partition widened to 869.86 um (r13) | `scripts/own_targets.tcl`, [r16](runs/r16_repair_on_global_routes.rst) | met, top not signed off |
+| Outline, about 3 to 1 | 3 to 1 | 3,674.9 x 1,229.4 um, 2.99 to 1, measured on the routed top by the targets script, with the partition widened to 869.86 um (r13) | `scripts/own_targets.tcl`, [r17](runs/r17_straps_across_blocks.rst) | met, top not signed off |
 | Top global route | no overflow | 34 overflows before the repair round on the global routes; the detailed router resolves them, and the first route converges with no antenna nets after three repair rounds | [r17](runs/r17_straps_across_blocks.rst) | open |
-| Scan shift, partition | every chain flushes | 8 chains of 677 to 678 flops flush intact | `scripts/own_scan_sim.py rdo_quadrant`, commit cd41b07 | closed in the partition |
-| Scan shift, top | every chain flushes | 37 chains (32 partition chains through the top, 4 `clk` chains, 1 `ring_clk` chain) flush intact, 77 items | `scripts/own_scan_sim.py revati_rdo` on the routed netlists of r16 | met |
+| Scan shift, partition | every chain flushes | 8 chains of 677 to 678 flops flush intact | `scripts/own_scan_sim.py rdo_quadrant`, [r17](runs/r17_straps_across_blocks.rst) | closed in the partition |
+| Scan shift, top | every chain flushes | 37 chains (32 partition chains through the top, 4 `clk` chains, 1 `ring_clk` chain) flush intact | `scripts/own_scan_sim.py revati_rdo`, [r17](runs/r17_straps_across_blocks.rst) | met |
 | Four-state simulation | no unknown control output after reset | 0 unknown samples of 4,752 | `scripts/own_xprop.py` in CI | closed |
-| Mutants | 26 of 30, 14 of 20 | top 27/30 and 20/20 (r16: survivors 6, 13 and 26); partition 29/30 and 20/20 with its own-port bench (28/30 and 19/20 at a release, which counts the top-level bench only) | `signoff --only mutants` | met, survivors listed |
+| Mutants | 26 of 30, 14 of 20 | top 27/30 and 20/20 (survivors 6, 13 and 26); partition 29/30 and 20/20 with its own-port bench (28/30 and 19/20 at a release, which counts the top-level bench only) | `signoff --only mutants` | met, survivors listed |
 | Coverage | 90% lines and branches | top 99.6% and 98.4%; partition 100% and 100% | `signoff --only coverage` | closed |
+| Hand-off views | every view built and read back | `make handoff`, `handoff_check` (10 items) and `handoff_check_selftest` (each broken view fails) pass on the databases of r17; the text views in `views/` are from r17 | `make handoff_check`, [r17](runs/r17_straps_across_blocks.rst) | built from a database that is not signed off |
 
-One `make signoff` from a clean clone of d4e43ee rebuilt both levels to GDS with no stage run by hand (r17).
-The power grid stage had run the strip straps of met4 across the partitions and SRAMs, whose routing
-views carry no met4 obstruction, and those straps were the cause of the m4.2 markers, the LVS faults at
-the blocks' inner met4 and the supply shorts of r15 and r16. They are now cut back to the blocks' halos,
-and the SRAMs' pin-edge blockages are grown to the 0.4 um that wide met4 needs. Routing, drc and lvs are
-clean. The detailed route now fails on a violation that it leaves, and the routed repair round, which left
-one, was dropped. Open on the top are 103 slew pins (the long nets run on met1 through the thin strips),
-one SRAM `dout1` at 1.3% over its capacitance limit, the flat skew of `clk` at ss (0.722 ns) and the
-die-area and free-area goals. The hand-off views in `views/` are still those of r16.
+Two limits of the requirements stay missed after three well-founded attempts on the outline (r11, r12 and
+r13): the top's free area at 45% utilization and the locked die-area goal that follows from it. At 3 to 1
+the free area is the SRAM row's gaps and the strips, and 45% of it would need strips of zero height. The
+strips that route are 190 um in all, so the top's cells fill 19.1% of its free rows and the die is
+4,518,100 um2 against 3,720,000 (`doc/plan.rst`, Main sizes). Both stand in `signoff/pending`.
 
-The partition was widened to 869.86 x 622.88 um, so that the top keeps 3 to 1 with the 190 um of strips
-that route, and signed off again (r13). On that outline (3,674.9 x 1,229.4 um, 2.99 to 1) the merge, the
-timebase and the chain's input, delay and output registers are held together in the middle SRAM gap, and
-the port budgets carry the wires to the left and right edges. Placed freely, the output registers had
-gone to the right edge, and the merge's select crossed half the die to them in one cycle (-5.73 ns). With
-the anchor the top reaches global route with no overflow, and eight rounds of early-branch delay bring its
-clock within 0.365 ns over the whole domain at the tree stage (r13). Its first detailed route ends clean.
-
-The antenna nets that diodes cannot repair, long nets into partition pins, SRAM pins and flip-flop inputs,
-now end on a buffer with a large gate, which the global-route stage puts beside every input pin more than
-2,000 um per um2 of gate from its driver (284 pins), and each antenna repair round runs in a session of
-its own (r14). The partition's `ts` and `rst_n` budgets were set again from the top's arrivals (5.0 and
-7.5 ns, review row R19), and the rebuilt partition signs off with them.
-
-With the rebuilt partition the top's first detailed route stalled at several hundred met1 and met2 shorts
-at the bottom of the middle gap, where the placed cells filled 97% of a 100 x 50 um box. Every top-level
-cell now has one site of padding in placement, which brings that box to 70%, and the first route converges
-(r15). The routed repair stage then had 1,145 nets to reroute and did not converge. The top now repairs
-slew, capacitance, setup and hold once on its global routes, with two congestion iterations for each net
-that the repair changes (r16). Its first route converges in 14 passes, and setup and hold then pass at
-sign-off, flat through both levels at both corners, with the flat skew within 0.7 ns on both clocks (the
-ring clock's tree now gets the same early-branch delay as the main clock's). The routed repair stage
-converged but left 50 pins over the slew limit, because each rerouted net went round the congestion again.
-The finish stage gives the SRAMs and partitions their met4 obstructions back, so the layout's LEFs are the
-blocks' own (macros passes), and the routing check now shows where the router kept no spacing to the
-routing blockages that stood in for them. The top is therefore not signed off on this floorplan: open are
-slew and one SRAM `dout1` capacitance (electrical), met4 at the SRAMs' `dout1` edge and the grid against
-the partitions' obstruction (routing), the lvs faults at the blocks' edges and 276 m4.2 markers near the
-partitions' top edge (drc), and the die-area goal. A repair on the global routes with half the slew
-limit to spare was tried and stopped after 65 minutes in its first pass, so the routed slews still need a
-cheaper cure.
+The routed top of r17 left three items that the routed database decides. The flat skew of `clk` at ss was
+0.722 ns, because the tree is balanced on placement estimates and the middle gap's dense leaves came
+0.2 ns later on the routed wires while the end blocks' taps did not. The first routed repair round now
+balances the register tree again with the extracted wires (66 buffers), and r18 read 0.451 ns flat. The
+routed repair estimated none of the nets that it changed (EST-0027) and ended 650 to 820 um runs of met1 on
+a `buf_6`; it now estimates them. Its rounds were dropped on met5 shorts at the SRAM row's bottom strap,
+because the incremental global route, with overflow allowed and two congestion iterations, ran the changed
+nets on met4 through the SRAMs' blockages; it now routes them with 30 iterations and no overflow, and every
+round of r18 routed clean. Open on the top are 31 slew pins, the worst of them on nets of 650 to 800 um from a
+repair buffer to an antenna buffer that run mostly on met1 at about 1.5 times their Steiner length, one SRAM
+`dout1` at 0.2% over its capacitance limit (its capture register stands 75 um from the pin), the two area
+goals, and a `make signoff` from a clean clone with these changes.
 
 The top-level bench tests every partition where it stands, and a second bench drives one partition alone
 at its own ports (`tb/rdo_quadrant_tb.sv`, runs `traffic` and `resets`, given as an extra bench in the
