@@ -221,3 +221,40 @@ an hour more than in r17, so the run from a clean clone with these changes,
 the hand-off views from it and ``signoff run --release`` are left for the
 next run. The copy's figures above are not those of a clean-clone run, and
 the copy's drc, lvs, routing, antenna and IR checks were not run.
+
+Capture registers at the dout1 pins
+-----------------------------------
+
+The placement stage's anchor script now also puts each reader's capture
+register, the flip-flop whose D input an SRAM's ``dout1`` pin drives, beside
+that pin, 8 um outside the SRAM's edge, before the rest of the logic is
+placed again around the anchored registers. The placement stage alone ran
+with it on a copy of the floorplan of r17 (6 threads, 1,522 s):
+
+.. code-block:: text
+
+   anchor: 451 flip-flops in gap_1
+   anchor: 128 capture registers beside their SRAMs' dout1 pins
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placed top
+     - r17
+     - with the capture anchor
+   * - ``dout1`` nets that reach their capture register directly
+     - 44 of 128
+     - 128 of 128
+   * - Distance from pin to capture register, median and largest
+     - 24.5 um, 114.1 um
+     - 13.4 um, 18.9 um
+   * - Worst setup slack at placement
+     - +0.356 ns
+     - +0.639 ns
+   * - Middle gap (``gap_1``) and corridor utilization
+     - 55.8%, 16.5%
+     - 55.8%, 16.0%
+
+In r17 the other 84 ``dout1`` nets were buffered by the placement's repair
+on the way to a register farther away. The route and sign-off of this
+placement have not been run.

@@ -1,4 +1,4 @@
-# Merge and chain registers in the middle gap
+# Anchored registers of the top
 source flow/revati_rdo/regions.tcl
 
 set block [ord::get_db_block]
@@ -59,6 +59,42 @@ foreach inst $anchored {
   $inst setLocation [expr { round($x) }] [expr { round($y) }]
 }
 puts "anchor: [llength $anchored] flip-flops in $middle_name"
+
+# Put each reader's capture register beside its SRAM's dout1 pin
+# The read data leave the SRAM after the falling edge and are registered at
+# once. Placed freely, the capture registers stood up to 75 um from their
+# pins, and with an antenna diode that wire took SRAM 2's dout1[10] over the
+# pin's 27.56 fF limit (runs/r18).
+set captures 0
+foreach sram $srams {
+  set sram_box [$sram getBBox]
+  foreach iterm [$sram getITerms] {
+    if { ![string match dout1* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    set register ""
+    foreach load [[$iterm getNet] getITerms] {
+      set inst [$load getInst]
+      if { [$load isInputSignal] && [[$inst getMaster] isSequential] && [[$load getMTerm] getName] eq "D" } {
+        set register $inst
+      }
+    }
+    if { $register eq "" } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set box [$register getBBox]
+    if { $pin_y - [$sram_box yMin] < [$sram_box yMax] - $pin_y } {
+      set y [expr { [$sram_box yMin] - $margin - [$box getDY] }]
+    } else {
+      set y [expr { [$sram_box yMax] + $margin }]
+    }
+    $register setLocation [expr { round($pin_x - [$box getDX] / 2.0) }] [expr { round($y) }]
+    lappend anchored $register
+    incr captures
+  }
+}
+puts "anchor: $captures capture registers beside their SRAMs' dout1 pins"
 
 # Legalize them, then place the rest of the logic around them
 detailed_placement -max_displacement {500 100}
