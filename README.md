@@ -71,7 +71,8 @@ because the incremental global route, with overflow allowed and two congestion i
 nets on met4 through the SRAMs' blockages; it now routes them with 30 iterations and no overflow, and every
 round of r18 routed clean. Open on the top are 31 slew pins, the worst of them on nets of 650 to 800 um from a
 repair buffer to an antenna buffer that run mostly on met1 at about 1.5 times their Steiner length, one SRAM
-`dout1` at 0.2% over its capacitance limit (its capture register stands 75 um from the pin), the two area
+`dout1` at 0.2% over its capacitance limit (its capture register stood 75 um from the pin; the placement now
+puts every capture register beside its pin, at 18.9 um at most on a copy of the r17 floorplan), the two area
 goals, and a `make signoff` from a clean clone with these changes.
 
 The top-level bench tests every partition where it stands, and a second bench drives one partition alone
