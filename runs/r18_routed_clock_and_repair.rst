@@ -213,6 +213,17 @@ the next such net. The capture register of SRAM 2's ``dout1[10]`` stands
 wire makes the 27.61 fF. The plan puts the capture registers directly at the
 ``dout1`` pins, which the placement does not yet hold them to.
 
+One fix for those slews was tried on a second copy of the r17 database and
+not taken. The repair estimated the changed nets at 1.5 times their Steiner
+length (the signal wire resistance and capacitance per um of met1 and met2
+raised by that factor), so that it would put its repeaters closer. Its first
+round found 167 slew misses, inserted 97 buffers in place of 28, and changed
+622 nets in place of 465. The route of those nets reached only its ninth
+pass in 75 minutes, still at 620 violations, against a whole round of
+35 minutes without the factor, and it was stopped. A cure that changes fewer
+nets is needed: the antenna buffers at the far ends of these nets could be
+placed where a repeater would stand, or the nets kept off met1.
+
 ``make signoff`` from a clean clone was started at commits 3faf3bb and
 02f6ebc and stopped both times to take in the next fix; the first had
 signed off the partition again (SIGNOFF PASS, 27 checks, setup +0.427 ns,
