@@ -281,7 +281,14 @@ $(BUILD_DIR)/stamps/route: $(BUILD_DIR)/5_1_grt.odb FORCE
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/stamps/route
 	rm -f $@
 	for round in $$(seq 0 $(ANTENNA_ROUTE_ROUNDS)); do \
-	  ROUTE_ROUND=$$round $(RUN) 5_2_route_$$round $(OPENROAD) flow/detail_route.tcl || exit 1; \
+	  rm -f $(REPORTS_DIR)/route_drc_access.txt; \
+	  for try in 1 2 3 4; do \
+	    status=0; \
+	    ROUTE_ROUND=$$round $(RUN) 5_2_route_$$round $(OPENROAD) flow/detail_route.tcl || status=$$?; \
+	    [ $$status -eq 75 ] || break; \
+	    cp $(BUILD_DIR)/logs/5_2_route_$$round.log $(BUILD_DIR)/logs/5_2_route_$${round}_try$$try.log; \
+	  done; \
+	  [ $$status -eq 0 ] || exit 1; \
 	done
 	test -f $@
 
@@ -301,7 +308,14 @@ $(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/stamps/eco
 	rm -f $(BUILD_DIR)/5_3_eco.done $@
 	input=5_route; \
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
-	  ECO_INPUT=$$input ECO_ROUND=$$round $(RUN) 5_3_eco_$$round $(OPENROAD) flow/eco.tcl || exit 1; \
+	  rm -f $(REPORTS_DIR)/eco_drc_access.txt; \
+	  for try in 1 2 3 4; do \
+	    status=0; \
+	    ECO_INPUT=$$input ECO_ROUND=$$round $(RUN) 5_3_eco_$$round $(OPENROAD) flow/eco.tcl || status=$$?; \
+	    [ $$status -eq 75 ] || break; \
+	    cp $(BUILD_DIR)/logs/5_3_eco_$$round.log $(BUILD_DIR)/logs/5_3_eco_$${round}_try$$try.log; \
+	  done; \
+	  [ $$status -eq 0 ] || exit 1; \
 	  test -f $(BUILD_DIR)/5_3_eco.done && break; \
 	  input=5_3_eco; \
 	done

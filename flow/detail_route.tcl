@@ -26,7 +26,7 @@ proc check_route { report route_args } {
 }
 
 if { $round == 0 } {
-  detailed_route -output_drc $reports/route_drc.rpt {*}$route_args
+  route_with_access $reports/route_drc.rpt $route_args "detail_route: round $round"
   check_route $reports/route_drc.rpt $route_args
 }
 
@@ -38,8 +38,7 @@ set antennas [check_antennas]
 puts "detail_route: round $round starts with $antennas antenna nets"
 if { $round > 0 && $antennas > 0 } {
   repair_antennas -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
-  file delete $reports/route_drc.rpt
-  detailed_route -output_drc $reports/route_drc.rpt {*}$route_args
+  route_with_access $reports/route_drc.rpt $route_args "detail_route: round $round"
   check_route $reports/route_drc.rpt $route_args
 }
 write_db $::env(BUILD_DIR)/5_2_route_$round.odb

@@ -15,6 +15,7 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 source scripts/parasitics.tcl
+source flow/route_retry.tcl
 
 # Estimate every net from the placement, then read the extracted wires over
 # the estimates
@@ -156,8 +157,7 @@ if { $timing_met && $antennas == 0 } {
 set last_round [expr { $::env(ECO_ROUND) == $::env(ECO_ROUNDS) }]
 if { $antennas > 0 && ($timing_met || $last_round) } {
   repair_antennas -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
-  file delete $reports/eco_drc.rpt
-  detailed_route -output_drc $reports/eco_drc.rpt {*}$route_args
+  route_with_access $reports/eco_drc.rpt $route_args "eco: round $::env(ECO_ROUND)"
 } else {
   set instances_before [instance_states]
   set pins_before [net_pins]
@@ -273,12 +273,10 @@ if { $antennas > 0 && ($timing_met || $last_round) } {
   }
   puts "eco: round $::env(ECO_ROUND) changed [dict size $changed] nets, $unwired of them routed before"
   global_route -end_incremental {*}$end_congestion
-  file delete $reports/eco_drc.rpt
-  detailed_route -output_drc $reports/eco_drc.rpt {*}$route_args
+  route_with_access $reports/eco_drc.rpt $route_args "eco: round $::env(ECO_ROUND)"
 }
 
 # Route the nets of the last violations again
-source flow/route_retry.tcl
 set violations [route_again $reports/eco_drc.rpt $route_args "eco: round $::env(ECO_ROUND)"]
 
 # Keep a round only if it routes clean
