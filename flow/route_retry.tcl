@@ -50,7 +50,7 @@ proc route_again { report route_args tag } {
 # reset pin of a routed net that the round had not touched (runs/r19). With
 # that net's wires taken up in a new session, the route converged with no
 # violation. Routed again in the same session, it stood at about 1,600
-# violations after five passes.
+# violations after six passes.
 proc route_with_access { report route_args tag } {
   set block [ord::get_db_block]
   set pins_file [file rootname $report]_access.txt

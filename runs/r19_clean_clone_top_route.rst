@@ -166,8 +166,37 @@ after a minute on a pin that it could no longer reach:
    [INFO GRT-0015] Inserted 256 diodes.
    [ERROR DRT-1231] Pin hold_config\[15\]$_DFFE_PN0P_/RESET_B does not have access point
 
-The cause was not read. The next clean-clone run may meet the same stop in
-its antenna rounds, and the route stage has no recovery from it yet.
+The stop repeats at 4 and at 6 threads, and in a new session that reads the
+database written after the diode insertion. No diode stands within 5 um of
+the flip-flop, the insertion's legalization moved no other cell, and the
+pin's net (``ring_rst_sync_n_tree0_3``, 20 pins) received no diode. Pin
+access itself finds an access point for every pin (``#stdCellPinNoAp = 0``);
+the router loses the pin's access point only when a worker of the first pass
+takes up the routed net around it.
+
+Three tries on the same database decided the recovery:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try, 4 threads
+     - First pass
+     - End
+   * - As the stage runs it
+     - DRT-1231 at 50%
+     - stopped
+   * - Wires of ``ring_rst_sync_n_tree0_3`` taken up, new session
+     - 2,830 violations
+     - 0 violations after 10 passes
+   * - Same session, wires taken up after the stop, routed again
+     - 4,359 violations
+     - 1,585 violations after 6 passes, stopped by hand
+
+The route stage and the routed repair rounds now list the pins of such a
+stop, end the session with status 75 and run again, and the new session
+takes up those nets' wires before it routes. Run through the stage's own
+loop at 6 threads, the round's second session routed clean and wrote its
+database.
 
 The global route of that copy was not redone with the blockages in place,
 as the grid script now makes it, and the copy went no further than the
