@@ -302,8 +302,10 @@ $(BUILD_DIR)/stamps/eco: $(BUILD_DIR)/5_route.odb $(CONSTRAINTS) FORCE
 	  $(TOOL_VERSIONS)
 
 # Each round reads the last one's database and extracted wires, and the
-# first round that finds nothing to repair ends the stage. With no rounds the
-# routed database passes unchanged.
+# first round that finds nothing to repair ends the stage. A later round that
+# stops with an error is dropped like one that leaves routing violations,
+# and the stage ends with the last kept round. With no rounds the routed
+# database passes unchanged.
 $(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/stamps/eco
 	rm -f $(BUILD_DIR)/5_3_eco.done $@
 	input=5_route; \
@@ -315,7 +317,12 @@ $(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/stamps/eco
 	    [ $$status -eq 75 ] || break; \
 	    cp $(BUILD_DIR)/logs/5_3_eco_$$round.log $(BUILD_DIR)/logs/5_3_eco_$${round}_try$$try.log; \
 	  done; \
-	  [ $$status -eq 0 ] || exit 1; \
+	  if [ $$status -ne 0 ] && [ $$round -gt 1 ]; then \
+	    echo "round $$round stopped with status $$status, result of round $$((round - 1))" > $(BUILD_DIR)/5_3_eco.done; \
+	    echo "eco: round $$round stopped with status $$status and is dropped, see $(BUILD_DIR)/logs/5_3_eco_$$round.log"; \
+	    touch $(BUILD_DIR)/5_3_eco.odb; \
+	  fi; \
+	  [ $$status -eq 0 ] || [ $$round -gt 1 ] || exit 1; \
 	  test -f $(BUILD_DIR)/5_3_eco.done && break; \
 	  input=5_3_eco; \
 	done
