@@ -90,7 +90,6 @@ export SCAN_EXCLUDE_RESET_SYNCHRONIZERS =
 export CTS_LEVEL_TCL =
 export ECO_CLOCK_TCL =
 export ECO_CONGESTION_ITERATIONS =
-export ECO_ROUTED_WIRE_FACTOR =
 export ROUTING_VIEW_LAYER =
 include flow/$(LEVEL).mk
 
@@ -296,16 +295,14 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/stamps/route
 $(BUILD_DIR)/stamps/eco: $(BUILD_DIR)/5_route.odb $(CONSTRAINTS) FORCE
 	@$(STAMP) $@ flow/eco.tcl flow/route_retry.tcl $(OPENROAD_SCRIPTS) $< $(CONSTRAINTS) \
 	  $(call settings,$(COMMON_SETTINGS) $(ROUTE_SETTINGS) ECO_ROUNDS) \
-	  $(call given_settings,GRT_ALLOW_CONGESTION GRT_REPAIR_CONGESTION_ITERATIONS ECO_CONGESTION_ITERATIONS ECO_ROUTED_WIRE_FACTOR) \
+	  $(call given_settings,GRT_ALLOW_CONGESTION GRT_REPAIR_CONGESTION_ITERATIONS ECO_CONGESTION_ITERATIONS) \
 	  $(if $(ECO_CLOCK_TCL),$(ECO_CLOCK_TCL) $(CTS_LEVEL_TCL) $(LEVEL_SCRIPTS) scripts/fanout_tree.tcl \
 	    $(call settings,ECO_CLOCK_TCL CTS_LEVEL_TCL $(CTS_SETTINGS))) \
 	  $(TOOL_VERSIONS)
 
 # Each round reads the last one's database and extracted wires, and the
-# first round that finds nothing to repair ends the stage. A later round that
-# stops with an error is dropped like one that leaves routing violations,
-# and the stage ends with the last kept round. With no rounds the routed
-# database passes unchanged.
+# first round that finds nothing to repair ends the stage. With no rounds the
+# routed database passes unchanged.
 $(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/stamps/eco
 	rm -f $(BUILD_DIR)/5_3_eco.done $@
 	input=5_route; \
@@ -317,12 +314,7 @@ $(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/stamps/eco
 	    [ $$status -eq 75 ] || break; \
 	    cp $(BUILD_DIR)/logs/5_3_eco_$$round.log $(BUILD_DIR)/logs/5_3_eco_$${round}_try$$try.log; \
 	  done; \
-	  if [ $$status -ne 0 ] && [ $$round -gt 1 ]; then \
-	    echo "round $$round stopped with status $$status, result of round $$((round - 1))" > $(BUILD_DIR)/5_3_eco.done; \
-	    echo "eco: round $$round stopped with status $$status and is dropped, see $(BUILD_DIR)/logs/5_3_eco_$$round.log"; \
-	    touch $(BUILD_DIR)/5_3_eco.odb; \
-	  fi; \
-	  [ $$status -eq 0 ] || [ $$round -gt 1 ] || exit 1; \
+	  [ $$status -eq 0 ] || exit 1; \
 	  test -f $(BUILD_DIR)/5_3_eco.done && break; \
 	  input=5_3_eco; \
 	done

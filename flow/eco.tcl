@@ -75,55 +75,22 @@ proc measure { tag } {
   return [list $setup $hold $slew_left $capacitance_left]
 }
 
-# Give the signal nets of the pins over their capacitance limit, or within
-# the repair margin of their slew limit, on the parasitics read in
-proc electrical_nets { report } {
-  set slew_limit [sta::max_slew_check_limit]
-  set_max_transition [expr { $slew_limit * (1.0 - $::env(REPAIR_MARGIN_PCT) / 100.0) }] [current_design]
-  report_check_types -violators -max_slew -max_capacitance > $report
-  set_max_transition $slew_limit [current_design]
-  set channel [open $report r]
-  set block [ord::get_db_block]
-  set nets {}
-  while { [gets $channel line] >= 0 } {
-    if { ![string match "*(VIOLATED)" $line] } {
-      continue
-    }
-    regexp {^\s*(\S+)} $line match name
-    set slash [string last / $name]
-    if { $slash < 0 } {
-      continue
-    }
-    set inst_name [string range $name 0 [expr { $slash - 1 }]]
-    set inst [$block findInst $inst_name]
-    if { $inst eq "NULL" } {
-      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
-    }
-    if { $inst eq "NULL" } {
-      close $channel
-      utl::error FLW 63 "electrical_nets: no instance $inst_name in the database"
-    }
-    set net [[$inst findITerm [string range $name [expr { $slash + 1 }] end]] getNet]
-    if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" } {
-      dict set nets [$net getName] 1
+# Drop this round, so that the stage ends with its input, which the last
+# route or round left clean
+proc drop_round { reason } {
+  global input
+  if { $input ne "5_3_eco" } {
+    file copy -force $::env(BUILD_DIR)/$input.odb $::env(BUILD_DIR)/5_3_eco.odb
+    foreach corner $::env(CORNERS) {
+      file copy -force $::env(BUILD_DIR)/${input}_$corner.spef $::env(BUILD_DIR)/5_3_eco_$corner.spef
     }
   }
+  file mtime $::env(BUILD_DIR)/5_3_eco.odb [clock seconds]
+  set channel [open $::env(BUILD_DIR)/5_3_eco.done w]
+  puts $channel "round $::env(ECO_ROUND) $reason, result of round [expr { $::env(ECO_ROUND) - 1 }]"
   close $channel
-  return [dict keys $nets]
-}
-
-# Set the signal wires' estimate to a multiple of the layers' resistance and
-# capacitance
-proc set_signal_wire_rc { factor } {
-  global layer_rc
-  lassign $::env(SIGNAL_WIRE_LAYERS) horizontal vertical
-  foreach corner $::env(CORNERS) {
-    lassign $layer_rc($corner,$horizontal) h_resistance h_capacitance
-    lassign $layer_rc($corner,$vertical) v_resistance v_capacitance
-    set_wire_rc -corner $corner -signal \
-      -h_resistance [expr { $factor * $h_resistance }] -h_capacitance [expr { $factor * $h_capacitance }] \
-      -v_resistance [expr { $factor * $v_resistance }] -v_capacitance [expr { $factor * $v_capacitance }]
-  }
+  puts "eco: round $::env(ECO_ROUND) $reason and is dropped"
+  exit
 }
 
 # Stop when nothing misses, with the input as the result
@@ -192,45 +159,23 @@ if { $antennas > 0 && ($timing_met || $last_round) } {
       lappend antenna_buffers $inst
     }
   }
-  # Repair first the nets whose routed wires are near or over a limit, on
-  # wires of their routed length, holding every other net
-  # Their estimates run straight across an SRAM or a crowded gap, while the
-  # routes go round through the corridor on met1 or up to met5 and come out
-  # about twice as long, so a repair on the estimates leaves them as they
-  # are or drives them from too small a buffer. The first round, which
-  # repairs most and balances the clock, is left as it was: with this repair
-  # it changed 687 nets, whose route was still at 3,199 violations after four
-  # passes (runs/r20).
-  set routed_nets {}
-  if { $::env(ECO_ROUTED_WIRE_FACTOR) ne "" && $::env(ECO_ROUND) > 1 } {
-    set routed_nets [electrical_nets $reports/eco_electrical_round$::env(ECO_ROUND).txt]
-  }
-  if { [llength $routed_nets] } {
-    set listed {}
-    foreach name $routed_nets {
-      dict set listed $name 1
-    }
-    set held {}
-    foreach net [$block getNets] {
-      if { ![$net isSpecial] && ![$net isDoNotTouch] && ![dict exists $listed [$net getName]] } {
-        $net setDoNotTouch 1
-        lappend held $net
-      }
-    }
-    set_signal_wire_rc $::env(ECO_ROUTED_WIRE_FACTOR)
-    puts "eco: round $::env(ECO_ROUND) repairs [llength $routed_nets] nets near or over a limit on wires $::env(ECO_ROUTED_WIRE_FACTOR) times their estimate"
+  # A later round whose repair stops with an error is dropped. On a copy of
+  # r19's route, a second round's timing repair stopped with GRT-0703 and
+  # failed the whole build (runs/r21).
+  set failed [catch {
     repair_design -slew_margin $::env(REPAIR_MARGIN_PCT) -cap_margin $::env(REPAIR_MARGIN_PCT)
-    set_signal_wire_rc 1.0
-    foreach net $held {
-      $net setDoNotTouch 0
+    foreach inst $antenna_buffers {
+      $inst setDoNotTouch 1
     }
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT)
+  } message]
+  if { $failed } {
+    if { $::env(ECO_ROUND) == 1 } {
+      error $message
+    }
+    drop_round "stopped in its repair with $message"
   }
-  repair_design -slew_margin $::env(REPAIR_MARGIN_PCT) -cap_margin $::env(REPAIR_MARGIN_PCT)
-  foreach inst $antenna_buffers {
-    $inst setDoNotTouch 1
-  }
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT)
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -280,22 +225,9 @@ if { $antennas > 0 && ($timing_met || $last_round) } {
 set violations [route_again $reports/eco_drc.rpt $route_args "eco: round $::env(ECO_ROUND)"]
 
 # Keep a round only if it routes clean
-# A round that leaves a violation is dropped, and the stage ends with its
-# input, which the last route or round left clean.
 if { $violations > 0 } {
   file copy -force $reports/eco_drc.rpt $reports/eco_drc_round$::env(ECO_ROUND).rpt
-  if { $input ne "5_3_eco" } {
-    file copy -force $::env(BUILD_DIR)/$input.odb $::env(BUILD_DIR)/5_3_eco.odb
-    foreach corner $::env(CORNERS) {
-      file copy -force $::env(BUILD_DIR)/${input}_$corner.spef $::env(BUILD_DIR)/5_3_eco_$corner.spef
-    }
-  }
-  file mtime $::env(BUILD_DIR)/5_3_eco.odb [clock seconds]
-  set channel [open $::env(BUILD_DIR)/5_3_eco.done w]
-  puts $channel "round $::env(ECO_ROUND) dropped with $violations routing violations, result of round [expr { $::env(ECO_ROUND) - 1 }]"
-  close $channel
-  puts "eco: round $::env(ECO_ROUND) left $violations routing violations and is dropped"
-  exit
+  drop_round "left $violations routing violations"
 }
 global_connect
 check_antennas -report_file $reports/eco_antennas.rpt

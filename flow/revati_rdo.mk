@@ -164,13 +164,6 @@ export ECO_CLOCK_TCL = flow/revati_rdo/eco_clock.tcl
 # blockages, and the detailed router then jogged them on met5 onto the supply
 # strap at the SRAM row's bottom edge, which dropped the round.
 export ECO_CONGESTION_ITERATIONS = 30
-# The repair of nets near or over a slew limit on wires twice their
-# estimate, from the second routed round on, is not used. It took single
-# rounds on a copy of r18 from 31 slew pins to about 10 (runs/r20), but on a
-# copy of r19's route its 88 buffers left -1.2 ns on the ring reset's
-# recovery paths, and the timing repair then stopped with GRT-0703
-# (runs/r21).
-export ECO_ROUTED_WIRE_FACTOR =
 # One repair round on the global routes. Left to the routed database, the
 # repair of 383 slew and 14 capacitance misses and 95 hold buffers rerouted
 # 1,145 nets, and the incremental detailed route did not converge in 64
