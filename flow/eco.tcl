@@ -116,13 +116,14 @@ if { $timing_met && $antennas == 0 } {
   exit
 }
 
-# Repair the antennas that the last route left, once timing is met or in
-# the last round
+# Repair the antennas that the last route left before any more timing
+# repair
 # The repair runs in a session of its own, since in the session of a route
 # the router took ten times as long to converge (runs/r14). Antennas that
-# this round's own route breaks are left to the next round.
-set last_round [expr { $::env(ECO_ROUND) == $::env(ECO_ROUNDS) }]
-if { $antennas > 0 && ($timing_met || $last_round) } {
+# this round's own route breaks are left to the next round. They come first
+# because a later timing round can be dropped (runs/r21), and the finish
+# stage fails on any antenna left.
+if { $antennas > 0 } {
   repair_antennas -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
   route_with_access $reports/eco_drc.rpt $route_args "eco: round $::env(ECO_ROUND)"
 } else {

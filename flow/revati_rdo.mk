@@ -152,8 +152,8 @@ export ANTENNA_BUFFER_RATIO = 2000
 export ANTENNA_RATIO_MARGIN = 0
 export DETAIL_ROUTE_ITERATIONS = 64
 export ANTENNA_ROUTE_ROUNDS = 3
-# Each routed repair round either repairs timing or, once timing is met,
-# the antennas that the last route left, so rounds come in pairs
+# Each routed repair round repairs either the antennas that the last route
+# left or, with none left, timing, so rounds come in pairs
 export ECO_ROUNDS = 4
 # The first routed round balances the register tree again on the extracted
 # wires, with the tree script's window and skew buffers

@@ -109,3 +109,22 @@ run in a ``make signoff`` from a clean clone. One ``clk`` net (``clock_repair_5`
 to six ``clkbuf_16``) reads 0.5004 ns at ``sram_clock_7_buffer/A`` after the
 last round's antenna diodes; the repair leaves clock nets to the tree script,
 which judges them in the first round only.
+
+Taken out again
+---------------
+
+The repair was first used in a full sequence of rounds on a copy of r19's
+route with the pin-band blockages (the run that r21 records). There its
+second round repaired 93 nets on doubled wires and inserted 88 buffers, the
+ring reset's recovery paths then stood at -1.206 ns, and the timing repair
+stopped:
+
+.. code-block:: text
+
+   eco: round 2 repairs 93 nets near or over a limit on wires 2.0 times their estimate
+   [INFO RSZ-0038] Inserted 88 buffers in 71 nets.
+          0* | ... |   -1.206 | ... | ring_byp_out_data\[0\]$_DFF_PN0_/RESET_B
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+The error ended the whole build, so the repair was removed from the flow
+(commit 7923b52), and the routed repair rounds are again those of r18.
