@@ -160,15 +160,17 @@ if { $antennas > 0 } {
       lappend antenna_buffers $inst
     }
   }
-  # A later round whose repair stops with an error is dropped. On a copy of
-  # r19's route, a second round's timing repair stopped with GRT-0703 and
-  # failed the whole build (runs/r21).
+  # A later round whose repair stops with an error is dropped
+  # The timing repair keeps every buffer. Removing one makes the incremental
+  # global router join the routes of its two nets, and on a copy of r19's
+  # route that join stopped the second round with GRT-0703 and the whole
+  # build with it (runs/r21).
   set failed [catch {
     repair_design -slew_margin $::env(REPAIR_MARGIN_PCT) -cap_margin $::env(REPAIR_MARGIN_PCT)
     foreach inst $antenna_buffers {
       $inst setDoNotTouch 1
     }
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT)
   } message]
   if { $failed } {
