@@ -457,3 +457,13 @@ first column. Slack figures are in ns at the slow corner for setup and the fast 
      - not measured
      - 0 (each kept round)
      - 3,524,887 (design area, with the macros)
+   * - r21_clean_clone_routed_repair.rst
+     - e8ad781 (make signoff, clean clone), later commits to a369deb pulled in before the stages that they change
+     - rdo_quadrant, revati_rdo
+     - partition: sign-off PASS; top: routed with no antenna left, stopped in the first routed repair round's route
+     - partition +0.427; top -0.191 (routed, extracted)
+     - partition 0; top -1.304 (routed, extracted)
+     - partition +0.079; top +0.061 (routed, extracted)
+     - 0 (top)
+     - 0 (top route); repair round's route stopped at 1,352
+     - partition 254,170

@@ -24,13 +24,15 @@ SRAM's typical-only model. The last complete `make signoff` from a clean clone i
 r18 took the routed top of r17 through the routed repair stage of commit 02f6ebc, on a copy, and then through
 the finish stage, sign-off's timing and electrical groups and the project's flat timing; its figures are
 marked r18. The next `make signoff` from a clean clone, r19 (commit 0dfa835), signed off the partition
-again and stopped at the top's first detailed route on one met4 spacing beside an SRAM pin, so it gives no
-figures of the routed top.
+again and stopped at the top's first detailed route on one met4 spacing beside an SRAM pin. r21, from a
+clean clone of e8ad781 with the fixes up to a369deb pulled in before the stages that they change, signed
+off the partition again and routed the top with no overflow, no antenna and no routing violation, and was
+stopped in the first round of the routed repair stage, so it gives no repaired or signed-off top either.
 
 | Target (specification) | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Sign-off, partition `rdo_quadrant` | SIGNOFF PASS | SIGNOFF PASS, 27 checks, rebuilt by one `make signoff` from a clean clone of d4e43ee (setup +0.427 ns, hold +0.079 ns), and again with the same figures from clean clones of 3faf3bb and 0dfa835 | `make signoff`, [r17](runs/r17_straps_across_blocks.rst), [r19](runs/r19_clean_clone_top_route.rst) | closed |
-| Sign-off, top `revati_rdo` | SIGNOFF PASS | not yet: SIGNOFF FAIL in r17, 24 checks passed; routing, drc and lvs failed only on their pending rows of the time (now removed, the three are clean); open electrical and goals (die area). r18: timing groups pass, electrical open with 31 slew pins (worst 0.667 ns) and one SRAM `dout1` at 27.61 fF against 27.56. r19: not built past the first detailed route | `signoff run`, [r17](runs/r17_straps_across_blocks.rst); `signoff run --only timing,electrical`, [r18](runs/r18_routed_clock_and_repair.rst); [r19](runs/r19_clean_clone_top_route.rst) | open |
+| Sign-off, partition `rdo_quadrant` | SIGNOFF PASS | SIGNOFF PASS, 27 checks, rebuilt by one `make signoff` from a clean clone of d4e43ee (setup +0.427 ns, hold +0.079 ns), and again with the same figures from clean clones of 3faf3bb, 0dfa835 and e8ad781 | `make signoff`, [r17](runs/r17_straps_across_blocks.rst), [r19](runs/r19_clean_clone_top_route.rst), [r21](runs/r21_clean_clone_routed_repair.rst) | closed |
+| Sign-off, top `revati_rdo` | SIGNOFF PASS | not yet: SIGNOFF FAIL in r17, 24 checks passed; routing, drc and lvs failed only on their pending rows of the time (now removed, the three are clean); open electrical and goals (die area). r18: timing groups pass, electrical open with 31 slew pins (worst 0.667 ns) and one SRAM `dout1` at 27.61 fF against 27.56. r19: not built past the first detailed route. r21: routed (setup -0.191 ns, hold +0.061 ns, extracted, flow's report), stopped in the first routed repair round | `signoff run`, [r17](runs/r17_straps_across_blocks.rst); `signoff run --only timing,electrical`, [r18](runs/r18_routed_clock_and_repair.rst); [r19](runs/r19_clean_clone_top_route.rst), [r21](runs/r21_clean_clone_routed_repair.rst) | open |
 | Setup at ss, 1.60 V, 100 C, 5% OCV, 13.333 ns | slack >= 0 | partition +0.427 ns; top +0.065 ns (r17), +0.254 ns (r18) (sign-off, extracted) | [r17](runs/r17_straps_across_blocks.rst), [r18](runs/r18_routed_clock_and_repair.rst) | met at both levels |
 | Hold at the fast corner | slack >= 0 | partition +0.079 ns; top +0.065 ns (r17), +0.101 ns (r18) (sign-off) | [r17](runs/r17_straps_across_blocks.rst), [r18](runs/r18_routed_clock_and_repair.rst) | met at both levels |
 | Flat timing through both levels | slack >= 0 | r18: `func` setup +0.269 ns at ss (`u_bin_writer0.write_bin[2]`), hold +0.086 ns at ff; `shift` setup +8.459 ns at ss, hold +0.086 ns at ff (r17: `func` +0.076 and +0.084 ns) | `scripts/own_flat_timing.tcl`, [r17](runs/r17_straps_across_blocks.rst), [r18](runs/r18_routed_clock_and_repair.rst) | met |
@@ -49,7 +51,7 @@ figures of the routed top.
 | Partition cells (estimate 16,000) | FIFO_DEPTH 4 to 12 | 16,531 at FIFO_DEPTH 4 | synthesis ([r01](runs/r01_fifo_depth.rst)) | set |
 | Top's own cells (estimate 14,000) | | 12,085 at synthesis | synthesis | recorded |
 | Outline, about 3 to 1 | 3 to 1 | 3,674.9 x 1,229.4 um, 2.99 to 1, measured on the routed top by the targets script, with the partition widened to 869.86 um (r13) | `scripts/own_targets.tcl`, [r17](runs/r17_straps_across_blocks.rst) | met, top not signed off |
-| Top global route | no overflow | r19: no overflow, after 22 extra iterations (r17: 34 overflows left for the detailed router). The first detailed route of r19 then ended on one met4 spacing at SRAM 1's `din0[31]` | [r17](runs/r17_straps_across_blocks.rst), [r19](runs/r19_clean_clone_top_route.rst) | global route met in r19; detailed route open |
+| Top global route | no overflow | r19 and r21: no overflow (r17: 34 overflows left for the detailed router). With the met3 blockages in the SRAMs' pin bands, the first detailed route of r21 converged in 25 passes and three antenna rounds left no antenna | [r17](runs/r17_straps_across_blocks.rst), [r19](runs/r19_clean_clone_top_route.rst), [r21](runs/r21_clean_clone_routed_repair.rst) | met in r21 |
 | Scan shift, partition | every chain flushes | 8 chains of 677 to 678 flops flush intact | `scripts/own_scan_sim.py rdo_quadrant`, [r17](runs/r17_straps_across_blocks.rst) | closed in the partition |
 | Scan shift, top | every chain flushes | 37 chains (32 partition chains through the top, 4 `clk` chains, 1 `ring_clk` chain) flush intact | `scripts/own_scan_sim.py revati_rdo`, [r17](runs/r17_straps_across_blocks.rst) | met |
 | Four-state simulation | no unknown control output after reset | 0 unknown samples of 4,752 | `scripts/own_xprop.py` in CI | closed |
@@ -85,11 +87,22 @@ pin. The route stage now routes the nets of its last violations again (both trie
 and the top's grid script blocks met3 in each SRAM's pin bands, so that the pins are reached on met4. On a
 copy of r19's global route with those blockages, the detailed route ended with no violation in 13 passes,
 and each SRAM `dout1` net carried at most 5.8 fF at ss, against 27.93 fF in r17. The first antenna round on that
-copy inserted 256 diodes and its route then stopped on a reset pin with no access point (DRT-1231), whose
-cause is not yet read.
-A repair of the routed slews on wires twice their estimate, from the second routed round on, took single
-rounds on a copy of r18 from 31 slew pins at 0.667 ns to about 10 at 0.55 ns (runs/r20). Neither change has
-run in a `make signoff` from a clean clone yet.
+copy inserted 256 diodes and its route then stopped on a reset pin with no access point (DRT-1231). The
+router loses that pin's access point only when a worker takes up the routed net around it. A route that
+stops so now lists the pins and runs again in a new session, which takes up those nets' wires first, and
+the round then routed clean (runs/r19).
+
+The copy, taken on through the routed repair stage ahead of r21, showed that every round after the first
+stopped with GRT-0703, because the incremental global router could not join the routes of the two nets of
+a buffer that the timing repair removed. The routed timing repair now keeps every buffer, a later round
+that stops with an error is dropped like one that leaves routing violations, and a round repairs the
+antennas that the last route left before any further timing repair, so that the finish stage's antenna
+gate is never left to a dropped round. The repair of routed slews on wires twice their estimate (runs/r20),
+which had taken single rounds on a copy of r18 from 31 slew pins to about 10, was taken out, since its
+second round stopped in the same way. In r21 the first routed repair round changed 597 nets (64 clock
+buffers, 41 repair and 58 hold buffers) and its detailed route began at 12,995 violations against 6,817 on
+the copy, and stood at 1,352 after 9 passes when the run was stopped (runs/r21). That route is the next
+item, ahead of a clean-clone run that reaches the top's sign-off.
 
 The top-level bench tests every partition where it stands, and a second bench drives one partition alone
 at its own ports (`tb/rdo_quadrant_tb.sv`, runs `traffic` and `resets`, given as an extra bench in the
