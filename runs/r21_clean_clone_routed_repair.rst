@@ -173,18 +173,32 @@ converged far more slowly than the same round on the copy:
      - still routing
 
 Pass 8 used 28 minutes of processor time in 19 minutes at 8 threads, so a
-few workers over a crowded area held the pass. The violation report is
-written only at the end of the route, so the area was not read. The run
-was stopped in that route when the working session ended, and gives no
-repaired, finished or signed-off top.
+few workers over a crowded area held the pass. The round was run again on
+a copy of r21's routed database, with a violation report after each pass.
+It changed the same 597 nets and reached the same 12,995 violations. After
+the second pass, 6,109 were left (4,982 shorts, 1,122 metal spacings), 90%
+of them in the corridor under the middle gap and SRAM 2 (x 1,700 to
+2,200 um, y 0 to 200 um), and 1,879 in one 100 x 100 um tile at x 2,100 um,
+mostly on met1 (1,472) and met2 (352). The nets there are repair buffers'
+nets, the fanout trees of enables and of ``scan_en``, and reader 2's queue.
+The routed databases of r21 and of the copy of r19 place the same cells
+there: 324 cells at 69.8% of the rows in 2,100 to 2,200 x 40 to 90 um, 133
+of them buffers, and 70.0% in 1,800 to 1,900 x 100 to 200 um, against about
+20% over the top's free rows. The round's new and moved cells in that
+corridor tip it over what the router can clear.
+
+The run was stopped in that route when the working session ended, and
+gives no repaired, finished or signed-off top.
 
 What is open
 ------------
 
-* The first routed repair round's route on this database, and the cause of
-  its 13,000 first-pass violations against the copy's 6,800: the clock
-  rebalance's 64 buffers and a detailed placement that moved 252 cells by up
-  to 117 um are the first suspects.
+* The first routed repair round's route on this database. The corridor
+  under the middle gap and SRAM 2 stands at 70% of its rows before the
+  round, and the round's 64 clock, 41 repair and 58 hold buffers and the
+  252 cells that its legalization moved (up to 117 um) land in or beside
+  it. Its density has to come down at placement, or the round's cells
+  have to be kept out of it.
 * The remaining routed repair rounds with the buffer kept, the finish
   stage, the top's sign-off, flat timing and the flat clock report, the
   hand-off views, all from one clean-clone run of the current commit.
