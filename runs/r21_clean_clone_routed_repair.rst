@@ -187,6 +187,17 @@ of them buffers, and 70.0% in 1,800 to 1,900 x 100 to 200 um, against about
 20% over the top's free rows. The round's new and moved cells in that
 corridor tip it over what the router can clear.
 
+One placement on a copy of r21's floorplan tried a partial placement
+blockage at 40% over the corridor from x 1,600 to 2,450 um. The stage then
+stopped in its placement check, which counts the tap cells under the
+blockage as violations:
+
+.. code-block:: text
+
+   [ERROR DPL-0033] detailed placement checks failed.
+
+It was not followed further, and the flow is unchanged.
+
 The run was stopped in that route when the working session ended, and
 gives no repaired, finished or signed-off top.
 
