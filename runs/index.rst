@@ -465,5 +465,5 @@ first column. Slack figures are in ns at the slow corner for setup and the fast 
      - partition 0; top -1.304 (routed, extracted)
      - partition +0.079; top +0.061 (routed, extracted)
      - 0 (top)
-     - 0 (top route); repair round's route stopped at 1,352
+     - 0 (top route); repair round's route stopped at 268
      - partition 254,170

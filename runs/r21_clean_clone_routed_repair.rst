@@ -168,9 +168,13 @@ converged far more slowly than the same round on the copy:
      - 69
      - 1,352
      - 19.3
+   * - 12
+     - 2
+     - 268
+     -
    * - End
      - 0 after 14 passes, 47 min for the whole round
-     - still routing
+     - still routing after 13 passes, about 2.5 hours into the round
 
 Pass 8 used 28 minutes of processor time in 19 minutes at 8 threads, so a
 few workers over a crowded area held the pass. The round was run again on

@@ -101,7 +101,7 @@ gate is never left to a dropped round. The repair of routed slews on wires twice
 which had taken single rounds on a copy of r18 from 31 slew pins to about 10, was taken out, since its
 second round stopped in the same way. In r21 the first routed repair round changed 597 nets (64 clock
 buffers, 41 repair and 58 hold buffers) and its detailed route began at 12,995 violations against 6,817 on
-the copy, and stood at 1,352 after 9 passes when the run was stopped (runs/r21). Nine tenths of its
+the copy, and stood at 268 after 13 passes when the run was stopped (runs/r21). Nine tenths of its
 violations lie in the corridor under the middle gap and SRAM 2, whose rows stand at 70% before the round,
 against about 20% over the top's free rows. Bringing that corridor's density down is the next item, ahead of
 a clean-clone run that reaches the top's sign-off.
