@@ -174,7 +174,7 @@ converged far more slowly than the same round on the copy:
      -
    * - End
      - 0 after 14 passes, 47 min for the whole round
-     - still routing after 13 passes, about 2.5 hours into the round
+     - still routing after 13 passes, nearly three hours into the round
 
 Pass 8 used 28 minutes of processor time in 19 minutes at 8 threads, so a
 few workers over a crowded area held the pass. The round was run again on
