@@ -62,12 +62,12 @@ utilization and floorplan checks.
        frame number, so every later frame mismatches, and with a phase offset
        a bin is read while it is open.
      - High
-     - After ``rst_n`` the ``clk`` domain reloads the holding register over
-       the handshake. A segment that is not the head takes its frame number
+     - A ``rst_n`` alone keeps the configuration in use, and the ``clk``
+       domain then reloads the holding register over the handshake. A segment that is not the head takes its frame number
        and phase from the headers and keeps ``col_ready`` low until the first
        one. On a mismatch it reloads its timebase, empties its bins and counts
        their words.
-     - ``+test=resets``
+     - ``+test=resets``, ``+test=reset_bypass``
    * - R5
      - An upstream reset loses trailer F. The next segment sees header F+1
        while it waits for trailer F, and either sends bin F under F+1 or

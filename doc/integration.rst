@@ -178,10 +178,10 @@ Resets
 
 Both resets are active low and asserted asynchronously, and each is released
 through a synchronizer in its own domain (*Revati-RDO interface*, section
-Resets). At power-up, hold both low until ``clk`` and ``ring_clk`` run, and
-release ``ring_rst_n`` no later than ``rst_n``, since the ``clk`` domain asks
-the ring domain for its configuration as soon as it leaves reset. Then load the
-ring as in Configuration. Each reset may later be given alone.
+Resets). At power-up, hold both low together for at least two cycles of each
+clock once ``clk`` and ``ring_clk`` run, because the configuration in use is
+cleared only while both domains are in reset. Then load the ring as in
+Configuration. Each reset may later be given alone.
 
 Scan
 ====
@@ -234,10 +234,13 @@ the ring. The head then starts at its next slot boundary (see *Revati-RDO
 interface*, section Chain head). Every other segment locks on the first frame
 header that reaches it and accepts hits from then on.
 
-A ``rst_n`` reset of any segment keeps its configuration, because the segment
-reloads it from its holding register. A ``ring_rst_n`` reset clears every
+A ``rst_n`` reset of any segment keeps its configuration in use, which is in
+force from the first cycle after the reset. A ``ring_rst_n`` reset clears every
 holding register on the line, so load the ring again after one. The
-configuration in use is not changed by it, and the chain keeps running.
+configuration in use is not changed by it, and the chain keeps running. A
+``rst_n`` between a ``ring_rst_n`` and the next load of the ring also keeps the
+configuration in use, because no reload follows while the holding register
+has not been loaded since the ring reset.
 
 Dead neighbour
 ==============
@@ -267,7 +270,7 @@ to each other cannot be bypassed.
 
 A later ``ring_rst_n`` clears ``bypass_next`` in segment k-1, so repeat the
 first pass after it. Segment k+1 keeps ``chain_bypass`` through a ring reset
-and through its own ``rst_n``.
+and through its own ``rst_n``, in either order.
 
 Port budgets
 ============

@@ -435,7 +435,9 @@ dropped, and opens the reload flush window (see Bins).
 
 The trailer's frame number is the upstream trailer's. After its trailer, the
 segment waits for the next frame header. A trailer that arrives while no
-trailer is awaited passes unchanged.
+trailer is awaited passes unchanged. An awaited trailer that arrives after the
+slot of its frame has ended passes with no local words and counts that frame's
+words. The words of later frames wait for their own headers.
 
 Slot overrun
 ------------
@@ -602,7 +604,8 @@ ring input first.
      - Column-group masks. Stage ``15 - j`` bit ``k`` masks group
        ``8j + k`` (0 to 127).
 
-Every field is 0 after power-up. With all zeros the segment is not the head, has
+Every field is 0 after power-up, when both resets are asserted together (see
+Resets). With all zeros the segment is not the head, has
 no chain bypass and no ring bypass toward the next segments, has segment ID 0,
 and masks no group.
 
@@ -676,8 +679,8 @@ The ``clk`` domain keeps its own copy of ``chain_head``, ``chain_bypass``,
 
 A second configuration captured before the slot boundary replaces the first.
 Applying ``chain_bypass`` at once while no timebase is set lets a segment
-beside a dead neighbour lock after power-up or after ``rst_n``, because its
-slot boundaries only start with the header that arrives through the bypass.
+beside a dead neighbour lock once it is configured, because its slot
+boundaries only start with the header that arrives through the bypass.
 Frames in flight when ``chain_head``, ``chain_bypass`` or ``segment_id``
 changes can be lost, and you should not check them.
 
@@ -702,6 +705,11 @@ which is the first cycle after the reset. The same holds for ``ring_rst_n``
 in ring cycles. While ``scan_en`` is high both resets are held inactive inside
 the block.
 
+The configuration in use is cleared only while both domains are in reset
+together, so at power-up hold both resets low for at least two cycles of each
+running clock. A ``rst_n`` alone keeps it, so it is in force from the first
+cycle after that reset.
+
 .. list-table:: Reset of one domain alone
    :header-rows: 1
    :widths: 20 40 40
@@ -710,12 +718,14 @@ the block.
      - During the reset
      - After the reset
    * - ``rst_n``
-     - FIFOs, bins, merge, timebase and the configuration in use are cleared.
-       ``col_ready``, ``chain_out_valid`` and ``byp_out_valid`` are low.
-       Upstream words are lost. The ring keeps shifting and forwarding.
-     - The configuration is reloaded from the holding register. A segment
-       that is not the head passes nothing before the next frame header and
-       locks on it. The head restarts ``ts`` at 0.
+     - FIFOs, bins, merge and timebase are cleared, and the configuration in
+       use is kept. ``col_ready``, ``chain_out_valid`` and ``byp_out_valid``
+       are low. Upstream words are lost. The ring keeps shifting and
+       forwarding.
+     - The holding register is reloaded, unless a ``ring_rst_n`` has cleared
+       it and no update has loaded it since. A segment that is not the head
+       passes nothing before the next frame header and locks on it. The head
+       restarts ``ts`` at 0.
    * - ``ring_rst_n``
      - Stages and holding register are cleared, an open request is abandoned,
        and every ``ring_out_*`` and ``ring_byp_out_*`` is low.
@@ -727,7 +737,8 @@ edge of ``clk``. It keeps the ``clk`` domain in reset for at least two cycles,
 and it gives the reload like a longer one, because the ring domain catches the
 ``clk`` domain's reset asynchronously before it synchronizes it, however short
 the reset is against ``ring_clk``. The reload needs ``ring_clk`` running. It
-applies at once, because the timebase is not set yet.
+changes the configuration in use only where an update was sampled during the
+reset or a request was open when the reset began.
 
 .. list-table:: Access in the first cycle after a reset
    :header-rows: 1
@@ -740,7 +751,8 @@ applies at once, because the timebase is not set yet.
      - Hit on ``col_valid``
      - Not accepted. ``col_ready`` stays low until the timebase is set.
    * - ``rst_n``
-     - Word on ``chain_in`` (or ``byp_in`` in chain bypass)
+     - Word on ``chain_in`` (or ``byp_in`` in chain bypass, which the reset
+       keeps)
      - Taken. A frame header locks the timebase and leaves with the fixed
        latency of Frame slots. Any other word is discarded. Words one cycle
        earlier are lost.
@@ -791,8 +803,8 @@ resource.
      - The update copies the stages before the shift.
    * - ``rst_n`` during a packing window, a burst, a full or closed bin,
        a frame awaiting its trailer or the reload flush window
-     - All ``clk``-domain state is cleared. Queued hits and counted drops
-       are lost and are not reported.
+     - All ``clk``-domain state but the configuration in use is cleared.
+       Queued hits and counted drops are lost and are not reported.
    * - ``rst_n`` during a handshake
      - The request is closed, the holding register is kept, and the reload
        after the reset applies it.

@@ -3,6 +3,7 @@
 module rdo_config_regs (
     input clk,
     input rst_n,
+    input ring_domain_reset_n,
     input config_request,
     output reg config_acknowledge,
     input [133:0] hold_config,
@@ -20,6 +21,8 @@ reg [2:0] capture_age;
 reg [133:0] captured_config;
 reg [5:0] pending_control;
 reg control_pending;
+wire ring_domain_running;
+wire power_up_clear;
 
 rdo_sync u_sync_request (
     .clk(clk),
@@ -27,6 +30,21 @@ rdo_sync u_sync_request (
     .data_in(config_request),
     .data_out(request_sync)
 );
+
+// See the ring domain's reset in clk
+// The ring reset is caught asynchronously and released after two clk edges, like the
+// clk domain's own reset.
+rdo_reset_sync u_reset_sync_ring_domain (
+    .clk(clk),
+    .rst_in_n(ring_domain_reset_n),
+    .scan_en(1'b0),
+    .rst_out_n(ring_domain_running)
+);
+
+// Clear the configuration in use only while both domains are in reset
+// An rst_n alone keeps it, so it is in force from the first cycle after that reset.
+// Both resets together, as at power-up, clear it at the clk edges during the reset.
+assign power_up_clear = ~rst_n & ~ring_domain_running;
 
 // Detect the rising request
 always @(posedge clk or negedge rst_n) begin
@@ -72,8 +90,8 @@ always @(posedge clk or negedge rst_n) begin
 end
 
 // Apply the masks at once
-always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+always @(posedge clk) begin
+    if (power_up_clear) begin
         col_mask <= 128'b0;
     end else if (apply_config) begin
         col_mask <= captured_config[133:6];
@@ -97,8 +115,8 @@ always @(posedge clk or negedge rst_n) begin
 end
 
 // Switch the frame settings
-always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+always @(posedge clk) begin
+    if (power_up_clear) begin
         chain_head <= 1'b0;
         chain_bypass <= 1'b0;
         segment_id <= 4'h0;

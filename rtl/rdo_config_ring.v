@@ -32,6 +32,7 @@ reg hold_bypass_next;
 reg [3:0] hold_segment_id;
 reg [127:0] hold_col_mask;
 reg request_pending;
+reg hold_loaded;
 
 wire [127:0] stage_col_mask;
 wire acknowledge_sync;
@@ -126,16 +127,27 @@ always @(posedge ring_clk or negedge ring_rst_n) begin
     end
 end
 
+// Note whether the holding register was loaded since the ring reset
+always @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+        hold_loaded <= 1'b0;
+    end else if (update_accepted) begin
+        hold_loaded <= 1'b1;
+    end
+end
+
 // Run the request side of the handshake
 // While the clk domain is in reset the request stays closed and a reload is kept
 // pending, so the request that opens when the reset ends carries the latest update.
+// A holding register cleared by a ring reset and not loaded since is not reloaded,
+// because the clk domain keeps its configuration in use through its own reset.
 always @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
         config_request <= 1'b0;
         request_pending <= 1'b0;
     end else if (clk_domain_in_reset) begin
         config_request <= 1'b0;
-        request_pending <= 1'b1;
+        request_pending <= hold_loaded | update_accepted;
     end else if (open_request) begin
         config_request <= 1'b1;
         request_pending <= 1'b0;

@@ -109,6 +109,9 @@ wire pass_direct;
 wire pass_bypass;
 wire add_direct;
 wire add_bypass;
+wire [8:0] words_waiting;
+wire [16:0] drop_passed;
+wire [15:0] drop_offered;
 wire [15:0] direct_count;
 wire [15:0] bypass_count;
 wire [16:0] local_sum;
@@ -181,12 +184,20 @@ assign emit_local = emitting & ~upstream_live;
 assign advance = emit_local | local_start;
 assign pass = upstream_header | (upstream_live & locked & ~trailer_due);
 
+// Keep the words of a closed bin out of a late trailer
+// Once the slot of the awaited frame has ended, the drop count also holds the words
+// of the next bin, which wait for their own header. A trailer that passes then
+// carries the count without them, and they stay in it.
+assign words_waiting = frame_open ? 9'd0 : frame_words;
+assign drop_passed = {1'b0, drop_count} - {8'd0, words_waiting};
+assign drop_offered = &drop_count ? 16'hffff : drop_passed[15:0];
+
 // Add this segment's drops to a trailer that passes in place
 // These adders are the one exception to a bare select between the upstream stage and
 // the output register. Each upstream stage has its own, so the bypass select stays
 // out of the carry path.
-assign direct_count = saturating_sum(direct_data[31:16], drop_count);
-assign bypass_count = saturating_sum(bypass_data[31:16], drop_count);
+assign direct_count = saturating_sum(direct_data[31:16], drop_offered);
+assign bypass_count = saturating_sum(bypass_data[31:16], drop_offered);
 
 // Add them to the trailer behind the local words
 // The base holds the upstream count less the words sent, and the drop count still
@@ -480,7 +491,7 @@ always @(posedge clk or negedge rst_n) begin
     end else if (reload) begin
         drop_count <= drop_emptied;
     end else if (trailer_sent) begin
-        drop_count <= {2'b00, drop_increment};
+        drop_count <= {2'b00, drop_increment} + {7'd0, words_waiting};
     end else if (local_cut) begin
         drop_count <= drop_kept_cut;
     end else begin

@@ -139,6 +139,7 @@ rdo_config_ring u_config_ring (
 rdo_config_regs u_config_regs (
     .clk(clk),
     .rst_n(clk_rst_n),
+    .ring_domain_reset_n(ring_rst_sync_n),
     .config_request(config_request),
     .config_acknowledge(config_acknowledge),
     .hold_config(hold_config),

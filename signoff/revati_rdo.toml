@@ -99,6 +99,11 @@ scheme = "reset"
 from = ["u_reset_sync_clk.stage2_n"]
 reason = "the clk domain's synchronized reset is caught in ring_clk by the reset synchronizer u_config_ring.u_reset_sync_clk_domain"
 
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync_ring.stage2_n"]
+reason = "the ring domain's synchronized reset is caught in clk by the reset synchronizer u_config_regs.u_reset_sync_ring_domain"
+
 # Asynchronous resets, each into its own reset synchronizer
 [[crossing]]
 scheme = "reset"
