@@ -295,7 +295,9 @@ utilization and floorplan checks.
        block, and the block meets the 6.7 ns budgets that the requirements
        give at its own ports. The integration notes state that the lines
        across a dead segment need their own timing, or a register in the
-       periphery, which then counts in the bypass hop.
+       periphery. The block's bypass delay is fixed at 4 cycles, so such a
+       register moves the frame slots of segment k+1 and of every later
+       segment one cycle later.
      - The integration notes, section Chain
    * - R21
      - The trunk's taps stand at the quarter middles, so the quarter

@@ -52,8 +52,10 @@ leaves no time for wire between two blocks, so each connection must be a
 short abutment across the stitch. A ``byp_out_*`` line to segment k+2
 passes the whole length of segment k+1 (about 3.7 mm), which those budgets
 do not cover. Route it on the periphery's own tracks with its own timing,
-or register it once on the way, and count that register in the bypass hop,
-since the bypass delay inside the block assumes a direct line.
+or register it once on the way. The block's bypass delay is fixed at 4
+cycles from ``byp_in`` to ``chain_out``. A register on the way adds a cycle
+that the block does not take back, so the frame slots of segment k+1 and of
+every later segment then move one cycle later.
 
 At the right end, the readout takes ``chain_out_*`` of segment 11 and
 ``byp_out_*`` of segment 10, and selects the second when segment 11 is dead.
@@ -260,7 +262,8 @@ on, this takes two ring passes.
 
 Segment k+1 applies ``chain_bypass`` at its next slot boundary, or at once if
 its timebase is not set, and then locks on the headers that arrive through the
-bypass. The frame slots at the readout end do not move. Frames in flight during
+bypass. With a direct line from ``byp_out`` of segment k-1, the frame
+slots at the readout end do not move. Frames in flight during
 the change can be lost.
 
 If segment 0 is dead, raise the controller's own select toward segment 1,

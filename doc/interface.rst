@@ -163,7 +163,8 @@ Partition
 ---------
 
 Each quadrant is a hardened ``rdo_quadrant`` partition. The top drives its
-``ts`` and ``col_mask`` and takes its hit words. Its outputs are registered.
+``ts`` and ``col_mask`` and takes its hit words. Its outputs are registered
+except ``col_ready``, which follows ``col_mask`` in the same cycle.
 
 .. list-table:: Ports of ``rdo_quadrant``
    :header-rows: 1
@@ -261,7 +262,7 @@ groups in consecutive cycles, 32 x 4 = 128 in all, without lowering
 
 At the partition's own ports ``col_ready`` has no accepting term. It is the
 FIFO and mask condition alone. It is low while the partition's ``rst_n`` is
-low and in the first cycle after ``rst_n`` rises, because the partition
+low and in the first cycle in which ``rst_n`` is high, because the partition
 registers its own release. The top's accepting term always covers that cycle.
 
 Masks
@@ -470,7 +471,8 @@ drops for the frame, saturating at 65535. The head starts from 0.
      - Trailer ``F``
    * - Late words, and words dropped in the reload flush window
      - The first trailer that leaves ``chain_out`` 4 or more cycles after the
-       bin writer judged the word
+       bin writer judged the word. A word judged before a mismatching header
+       leaves ``chain_out`` is counted in the first trailer after that header.
    * - Words of bins emptied at a frame header (a mismatch, a skipped frame,
        or a header with no trailer before it), including the full-bin drops of
        an abandoned frame
@@ -675,7 +677,8 @@ The ``clk`` domain keeps its own copy of ``chain_head``, ``chain_bypass``,
        segment samples the update
    * - ``chain_head``, ``chain_bypass``, ``segment_id``
      - At the next slot boundary while the timebase is set, and at once while
-       it is not
+       it is not. The frame header at that boundary still follows the old
+       ``chain_head``, and that frame is in flight.
 
 A second configuration captured before the slot boundary replaces the first.
 Applying ``chain_bypass`` at once while no timebase is set lets a segment
