@@ -252,6 +252,37 @@ proc time_session { } {
     puts "own_flat_time: $check $worst $tns [string map {" " _} $endpoint]"
   }
 
+  # Report the SRAM read paths on their own
+  # The macro has only a typical Liberty view, so these slacks are estimates.
+  set read_pins {}
+  foreach sram [get_cells -hierarchical * -filter "ref_name == $sram_master"] {
+    foreach pin [get_pins -of_objects $sram -filter "direction == output"] {
+      if { [regexp {/dout1\[[0-9]+\]$} [get_full_name $pin]] } {
+        lappend read_pins $pin
+      }
+    }
+  }
+  if { $mode eq "func" && [llength $read_pins] != 4 * 32 } {
+    error "found [llength $read_pins] SRAM dout1 pins, not [expr { 4 * 32 }]"
+  }
+  foreach {check delay} {setup max hold min} {
+    if { ![llength $read_pins] } {
+      break
+    }
+    set paths [find_timing_paths -path_delay $delay -through $read_pins -group_path_count 1 -sort_by_slack]
+    if { ![llength $paths] } {
+      if { $mode eq "func" } {
+        error "no timed $check path from an SRAM dout1 pin"
+      }
+      continue
+    }
+    set path [lindex $paths 0]
+    report_checks -path_delay $delay -through $read_pins -fields {slew capacitance fanout} -digits 3 \
+      > $reports/sram_read_${check}.rpt
+    puts "own_flat_time: sram_read $check [get_property $path slack]\
+      [string map {" " _} [get_full_name [get_property $path endpoint]]]"
+  }
+
   if { ![info exists ::env(OWN_CLOCK_REPORT)] } {
     return
   }
@@ -438,6 +469,14 @@ proc run_checks { } {
       }
       if { $mode ne "func" } {
         continue
+      }
+      foreach check {setup hold} {
+        set line [lsearch -inline -glob $lines "own_flat_time: sram_read $check *"]
+        if { ![regexp "^own_flat_time: sram_read $check (\\S+) (\\S+)$" $line -> worst endpoint] } {
+          error "no SRAM read $check figure in $work/time_${mode}_$corner.log"
+        }
+        report_item sram_read_$check/$mode/$corner [expr { $worst >= 0 }] \
+          [format "estimate on the typical-only SRAM view: worst slack %.3f ns (at least 0) from dout1, at %s" $worst $endpoint]
       }
       set summaries [lsearch -all -inline -glob $lines "own_flat_time: summary: *"]
       if { ![llength $summaries] } {
