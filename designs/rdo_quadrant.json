@@ -32,7 +32,8 @@
     "data": ["tests/cases/model_stimulus.hex", "tests/cases/model_expected.hex"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=burst", "+test=latency", "+test=cluster", "+test=dead_neighbour", "+test=resets",
-                 "+test=lost_trailer", "+test=overrun", "+test=ring", "+test=model", "+test=fifo"]
+                 "+test=lost_trailer", "+test=overrun", "+test=ring", "+test=model", "+test=fifo",
+                 "+test=reset_bypass", "+test=late_trailer"]
   },
   "spec": "doc/interface.rst",
   "model": "model/rdo_model.py",

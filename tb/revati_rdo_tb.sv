@@ -231,6 +231,9 @@ module revati_rdo_tb;
   int live_from = NEVER;
   int reset_rise_edge = 0;
 
+  // Only the tests of the configuration kept through rst_n set this. The others leave a window for a reload after the reset.
+  bit reset_keeps_config = 1'b0;
+
   // Timebase
   bit ts_known = 1'b0;
   int ts_edge = 0;
@@ -407,6 +410,9 @@ module revati_rdo_tb;
   logic [127:0] last_offered = '0;
   logic [127:0] last_accepted = '0;
 
+  // Hit words that masked groups would give if they took their hits
+  logic [35:0] discarded_words[$];
+
   // Helpers
 
   function automatic int ts_at(int at);
@@ -434,6 +440,11 @@ module revati_rdo_tb;
       value.segment_id = chain_next.segment_id;
     end
     return value;
+  endfunction
+
+  function automatic bit same_in_use(config_t one, config_t two);
+    return one.mask == two.mask && one.segment_id == two.segment_id && one.chain_bypass == two.chain_bypass
+           && one.chain_head == two.chain_head;
   endfunction
 
   function automatic bit clk_live(int at);
@@ -584,7 +595,8 @@ module revati_rdo_tb;
     block_active = 1'b0;
     head_checking = 1'b0;
     head_check_from = NEVER;
-    config_now = '0;
+    if (!reset_keeps_config)
+      config_now = '0;
     mask_pending = 1'b0;
     chain_pending = 1'b0;
     reload_pending = 1'b0;
@@ -774,7 +786,8 @@ module revati_rdo_tb;
     if (total > 0)
       frames_with_hits++;
     if (room < 0)
-      fail($sformatf("bench: upstream trailer of frame %0d arrives after the slot", frame));
+      $display("INFO cycle %0d: trailer of frame %0d arrives %0d cycles after its slot, with no local words and %0d counted",
+               start - origin_edge, frame, -room, total + full_drops);
     active = config_at(start);
     position = start;
     if (sent > 0) begin
@@ -997,24 +1010,34 @@ module revati_rdo_tb;
         model_reset(now);
       end
       live_from = NEVER;
+
+      // Clear the configuration in use while both domains are in reset
+      if (reset_keeps_config && !ring_rst_n)
+        config_now = '0;
     end else if (reset_low) begin
       reset_low = 1'b0;
       reset_rise_edge = now;
       live_from = now + RESET_CYCLES;
-      reload_pending = 1'b1;
-      reload_edge = now + RELOAD_CYCLES;
-      mask_unsure |= hold_config.mask;
-      mask_unsure_until = now + RELOAD_CYCLES;
-      if (hold_config.chain_bypass || hold_config.chain_head) begin
-        chain_unsure_from = now;
-        chain_unsure_until = now + RELOAD_CYCLES;
-      end
-      if (hold_config.chain_head) begin
-        ts_known = 1'b1;
-        ts_next_pending = 1'b0;
-        ts_edge = now + RESET_CYCLES;
-        ts_value = 0;
-        accept_from = now + RELOAD_CYCLES;
+
+      // Keep the configuration in use when the reload has nothing else to give
+      if (reset_keeps_config && (!hold_loaded || same_in_use(hold_config, config_now)))
+        $display("INFO cycle %0d: rst_n rises, the configuration in use is kept", now - origin_edge);
+      else begin
+        reload_pending = 1'b1;
+        reload_edge = now + RELOAD_CYCLES;
+        mask_unsure |= hold_config.mask;
+        mask_unsure_until = now + RELOAD_CYCLES;
+        if (hold_config.chain_bypass || hold_config.chain_head) begin
+          chain_unsure_from = now;
+          chain_unsure_until = now + RELOAD_CYCLES;
+        end
+        if (hold_config.chain_head) begin
+          ts_known = 1'b1;
+          ts_next_pending = 1'b0;
+          ts_edge = now + RESET_CYCLES;
+          ts_value = 0;
+          accept_from = now + RELOAD_CYCLES;
+        end
       end
     end
   endtask
@@ -1057,6 +1080,13 @@ module revati_rdo_tb;
                      chain_out_valid, word_text(chain_out_type, chain_out_data)));
     if (!chain_out_valid && (chain_out_type !== 4'h0 || chain_out_data !== 32'h0))
       fail($sformatf("chain_out carries %s while valid is low", word_text(chain_out_type, chain_out_data)));
+
+    // Check that no hit of a masked group leaves
+    if (chain_out_valid)
+      foreach (discarded_words[index])
+        if ({chain_out_type, chain_out_data} === discarded_words[index])
+          fail($sformatf("hit word %h of masked group %0d left on chain_out", chain_out_data,
+                         32 * (chain_out_type - 4) + chain_out_data[31:27]));
 
     // Measure latency from the inputs
     if (chain_out_valid)
@@ -1571,6 +1601,7 @@ module revati_rdo_tb;
 
   logic [7:0]    stage_model[STAGES];
   config_t       hold_config = '0;
+  bit            hold_loaded = 1'b0;
   ring_command_t ring_queue[$];
   bit            ring_reset_low = 1'b1;
   int            ring_live_from = NEVER;
@@ -1644,6 +1675,7 @@ module revati_rdo_tb;
       for (int index = 0; index < STAGES; index++)
         stage_model[index] = '0;
       hold_config = '0;
+      hold_loaded = 1'b0;
       hold_bypass_before = 1'b0;
     end else if (ring_reset_low) begin
       ring_reset_low = 1'b0;
@@ -1765,6 +1797,7 @@ module revati_rdo_tb;
       return;
     end
     hold_config = config_of_stages();
+    hold_loaded = 1'b1;
     ring_updates_taken++;
     if (clk_reset_seen)
       return;
@@ -1946,6 +1979,27 @@ module revati_rdo_tb;
     address[1:0] = serial[13:12];
     return address;
   endfunction
+
+  // Hit word of a lone hit taken in cycle at
+  function automatic logic [35:0] hit_word_at(int group, logic [13:0] address, int at);
+    logic [31:0] data;
+    data[31:27] = 5'(group % 32);
+    data[26:24] = address[13:11];
+    data[23:16] = address[9:2];
+    data[15:8] = 8'(fine_at(at));
+    data[7:0] = 8'(1 << (4 * address[10] + address[1:0]));
+    return {4'(4 + group / 32), data};
+  endfunction
+
+  // Check that frame header F leaves chain_out in cycle at
+  task automatic expect_header_at(int at, int frame, string reason);
+    wait_until(at);
+    if (chain_out_valid !== 1'b1 || chain_out_type !== FRAME_HEADER || chain_out_data[15:0] !== 16'(frame))
+      fail($sformatf("chain_out %b %s in cycle %0d, expected header %0d %s", chain_out_valid, word_text(chain_out_type, chain_out_data),
+                     at - origin_edge, frame, reason));
+    else
+      $display("INFO cycle %0d: header %0d leaves chain_out %s", at - origin_edge, frame, reason);
+  endtask
 
   task automatic ring_shift_bytes(logic [7:0] bytes[$], bit bypass_path);
     ring_command_t command;
@@ -2635,6 +2689,168 @@ module revati_rdo_tb;
     $display("INFO abandoned requests: %0d applied whole, %0d kept the configuration in use", applied_whole, applied_none);
   endtask
 
+  // Configuration in use through rst_n alone, through rst_n after ring_rst_n, and cleared by both resets
+  task automatic test_reset_bypass();
+    int lock_edge;
+    int relock_edge;
+    int first_frame;
+    int release_edge;
+    int boundary;
+    int frame;
+    int serial;
+    int refused;
+    int discarded;
+    logic [127:0] mask;
+    config_t chain_config;
+    config_t bypass_config;
+    int masked_group[$];
+    logic [13:0] masked_address[$];
+    int masked_cycle[$];
+    serial = 1;
+    reset_keeps_config = 1'b1;
+    power_up();
+
+    // Lock on chain_in with eight groups of quadrant 1 and three others masked
+    mask = '0;
+    for (int group = 32; group < 40; group++)
+      mask[group] = 1'b1;
+    mask[5] = 1'b1;
+    mask[70] = 1'b1;
+    mask[127] = 1'b1;
+    chain_config = make_config(3, 0, 0, 0, mask);
+    ring_write(chain_config, 0, 0);
+    wait_cycles(30);
+    up_words_min = 10;
+    up_words_max = 30;
+    start_upstream(step_edge + 20, 16'h2ff0, PATH_CHAIN);
+    wait_lock(lock_edge);
+    first_frame = frame_at(lock_edge) - 4;
+    wait_until(lock_edge - 1);
+    traffic_rate = '{16, 16, 16, 16};
+    traffic_on = 1'b1;
+
+    // Offer eight hits in a row on every masked group from the first cycle after the next reset
+    release_edge = lock_edge + SLOT - CHAIN_LATENCY;
+    for (int cycle = 0; cycle < 8; cycle++)
+      for (int group = 0; group < 128; group++)
+        if (mask[group]) begin
+          masked_group.push_back(group);
+          masked_address.push_back(fresh_address(serial));
+          masked_cycle.push_back(release_edge + cycle);
+          offer(release_edge + cycle, group, fresh_address(serial));
+          serial++;
+        end
+
+    // Reset with a header on chain_in in the first cycle after it
+    wait_until(release_edge - 12);
+    discarded = hits_discarded;
+    $display("INFO rst_n alone, out of reset at cycle %0d with a header on chain_in", release_edge - origin_edge);
+    reset_until(release_edge);
+    wait_lock(relock_edge);
+    if (relock_edge != release_edge + CHAIN_LATENCY)
+      fail($sformatf("bench: relock at cycle %0d, planned %0d", relock_edge - origin_edge, release_edge + CHAIN_LATENCY - origin_edge));
+    foreach (masked_cycle[index])
+      if (masked_cycle[index] >= relock_edge)
+        discarded_words.push_back(hit_word_at(masked_group[index], masked_address[index], masked_cycle[index]));
+    expect_header_at(relock_edge, first_frame + 1, "2 cycles after it entered chain_in");
+    wait_until(relock_edge + 8);
+    $display("INFO %0d hits on masked groups discarded since the reset, %0d errors so far", hits_discarded - discarded, error_count);
+
+    // Switch to the chain bypass across a skipped frame, with chain_in idle from then on
+    wait_until(lock_edge + 2 * SLOT);
+    bypass_config = chain_config;
+    bypass_config.chain_bypass = 1'b1;
+    boundary = lock_edge + 3 * SLOT;
+    override_skip[(first_frame + 3) & 16'hffff] = 1'b1;
+    for (int index = 4; index < 12; index++)
+      override_path[(first_frame + index) & 16'hffff] = PATH_BYPASS;
+    ring_write(bypass_config, 0, 1);
+    if (chain_change_edge != boundary)
+      fail($sformatf("bench: bypass lands at cycle %0d, planned %0d", chain_change_edge - origin_edge, boundary - origin_edge));
+    wait_until(boundary + 4);
+    chain_dead = 1'b1;
+
+    // rst_n alone in chain bypass, with a header on byp_in in the first cycle after it
+    release_edge = lock_edge + 6 * SLOT - BYPASS_LATENCY;
+    frame = (first_frame + 6) & 16'hffff;
+    wait_until(release_edge - 12);
+    $display("INFO rst_n alone in chain bypass, out of reset at cycle %0d with header %0d on byp_in", release_edge - origin_edge, frame);
+    reset_until(release_edge);
+    wait_lock(relock_edge);
+    if (relock_edge != release_edge + BYPASS_LATENCY)
+      fail($sformatf("bench: relock at cycle %0d, planned %0d", relock_edge - origin_edge, release_edge + BYPASS_LATENCY - origin_edge));
+    expect_header_at(release_edge + BYPASS_LATENCY, frame, "4 cycles after it entered byp_in");
+    wait_until(relock_edge + SLOT - 1);
+    if (!frame_counted.exists(frame))
+      fail($sformatf("frame %0d did not pass after the reset: its trailer never left chain_out", frame));
+    $display("INFO rst_n in chain bypass checked, %0d errors so far", error_count);
+
+    // ring_rst_n, then rst_n before the ring is loaded again
+    // The next header comes about 160 cycles after the reset, well after a reload would have applied.
+    wait_until(relock_edge + SLOT + 20);
+    $display("INFO ring_rst_n, then rst_n with the holding register cleared");
+    ring_reset_pulse();
+    wait_until(relock_edge + SLOT + 80);
+    pulse_reset(8);
+    frame = (first_frame + 8) & 16'hffff;
+    wait_lock(relock_edge);
+    if (relock_edge != lock_edge + 8 * SLOT)
+      fail($sformatf("bench: relock at cycle %0d, planned %0d", relock_edge - origin_edge, lock_edge + 8 * SLOT - origin_edge));
+    $display("INFO cycle %0d: header %0d due %0d cycles after the reset", relock_edge - origin_edge, frame, relock_edge - reset_rise_edge);
+    expect_header_at(relock_edge, frame, "through the bypass kept over ring_rst_n and rst_n");
+    expect_header_at(relock_edge + SLOT, frame + 1, "through the bypass kept over ring_rst_n and rst_n");
+    $display("INFO rst_n after ring_rst_n checked, %0d errors so far", error_count);
+
+    // Load the ring again, then assert both resets together, which clear the configuration in use
+    wait_until(lock_edge + 9 * SLOT + 20);
+    ring_write(bypass_config, 0, 1);
+    wait_until(lock_edge + 10 * SLOT + 60);
+    up_enable = 1'b0;
+    traffic_on = 1'b0;
+    $display("INFO both resets together");
+    @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    wait_ring(4);
+    @(posedge ring_clk);
+    #(25.0);
+    ring_rst_n = 1'b1;
+    wait_ring(3);
+    @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+    @(step_done);
+    release_edge = reset_rise_edge + RESET_CYCLES;
+
+    // Put a header on byp_in, which must be ignored, ahead of the upstream on chain_in
+    override_path.delete();
+    bypass_schedule[release_edge + 20] = {FRAME_HEADER, 16'h0, 16'h0777};
+    start_upstream(release_edge + 60, 16'h0300, PATH_CHAIN);
+    wait_lock(relock_edge);
+    if (relock_edge != release_edge + 60 + CHAIN_LATENCY)
+      fail($sformatf("bench: lock at cycle %0d, planned %0d", relock_edge - origin_edge, release_edge + 60 + CHAIN_LATENCY - origin_edge));
+    expect_header_at(relock_edge, 16'h0300, "from chain_in, with no chain bypass after power-up");
+
+    // Offer six hits in a row on the groups that were masked, so that their FIFOs fill and refuse some
+    refused = 0;
+    for (int cycle = 0; cycle < 6; cycle++)
+      for (int group = 0; group < 128; group++)
+        if (mask[group])
+          offer(relock_edge + 1 + cycle, group, fresh_address(serial++));
+    for (int cycle = 0; cycle < 6; cycle++) begin
+      wait_until(relock_edge + 1 + cycle);
+      refused += popcount(last_offered & ~last_accepted & mask);
+    end
+    $display("INFO groups masked before power-up refused %0d of %0d hits", refused, 6 * popcount(mask));
+    if (refused == 0)
+      fail("the groups masked before power-up took every hit, so their masks were kept");
+    wait_until(relock_edge + SLOT + 4);
+    up_enable = 1'b0;
+    wait_cycles(8);
+    $display("INFO power-up checked, %0d errors so far", error_count);
+  endtask
+
   // Lost trailers, skipped frames, late and repeated headers, cut local words and timebase reloads
   task automatic test_lost_trailer();
     int lock_edge;
@@ -2733,6 +2949,75 @@ module revati_rdo_tb;
       fail("bench: no bin opened with words in it");
     up_enable = 1'b0;
     wait_cycles(8);
+  endtask
+
+  // Awaited trailer after the slot of its frame, with the next header late from then on
+  task automatic test_late_trailer();
+    int lock_edge;
+    int frame;
+    int next_frame;
+    int serial;
+    int trailer_out;
+    int header_out;
+    int words_first[4] = '{3, 3, 3, 2};
+    int words_next[4] = '{6, 6, 5, 5};
+    int planned[2] = '{11, 22};
+    int delivered[2] = '{0, 22};
+    int counted[2] = '{11, 0};
+    serial = 1;
+    power_up();
+    ring_write(make_config(7, 0, 0, 0, '0), 0, 0);
+    wait_cycles(30);
+    up_words_min = 10;
+    up_words_max = 30;
+    start_upstream(step_edge + 20, 16'h5ff0, PATH_CHAIN);
+    wait_lock(lock_edge);
+    frame = frame_at(lock_edge);
+    next_frame = (frame + 1) & 16'hffff;
+
+    // Offer 11 hits for frame F and 22 for frame F+1, each in a window of its own
+    offer_counts(lock_edge + 10, words_first, serial);
+    offer_counts(lock_edge + SLOT + 10, words_next, serial);
+
+    // Send header F on time with no trailer, and its trailer at fine time 88 of the next slot
+    trailer_out = lock_edge + 5 * SLOT + 88;
+    header_out = lock_edge + 5 * SLOT + 200;
+    override_no_trailer[frame] = 1'b1;
+    chain_schedule[trailer_out - CHAIN_LATENCY] = {TRAILER, 16'h0, 16'(frame)};
+
+    // Delay header F+1 to fine time 200 with its trailer right after it, and keep every later frame as late
+    override_delay[next_frame] = 200;
+    override_words[next_frame] = 0;
+    override_count[next_frame] = 0;
+    $display("INFO trailer of frame %0d due at cycle %0d, header %0d at cycle %0d", frame, trailer_out - origin_edge, next_frame,
+             header_out - origin_edge);
+
+    wait_until(header_out + 2 * SLOT + 60);
+    up_enable = 1'b0;
+    wait_cycles(8);
+
+    // Check that every word of F and F+1 is delivered or counted, once
+    for (int index = 0; index < 2; index++) begin
+      int number;
+      int sent;
+      int dropped;
+      number = (frame + index) & 16'hffff;
+      if (!frame_expected.exists(number) || !frame_counted.exists(number)) begin
+        fail($sformatf("the trailer of frame %0d never left chain_out", number));
+        continue;
+      end
+      sent = frame_delivered[number];
+      dropped = frame_counted[number];
+      $display("INFO frame %0d: %0d words, %0d delivered, %0d counted", number, frame_expected[number], sent, dropped);
+      if (frame_expected[number] != planned[index])
+        fail($sformatf("bench: frame %0d holds %0d words, planned %0d", number, frame_expected[number], planned[index]));
+      if (sent != delivered[index] || dropped != counted[index])
+        fail($sformatf("frame %0d: %0d words delivered and %0d counted, expected %0d and %0d", number, sent, dropped, delivered[index],
+                       counted[index]));
+      if (sent + dropped != frame_expected[number])
+        fail($sformatf("frame %0d: %0d words delivered and %0d counted, but %0d were taken", number, sent, dropped,
+                       frame_expected[number]));
+    end
   endtask
 
   // Slot overrun and bin overflow counted in the trailer
@@ -3038,6 +3323,8 @@ module revati_rdo_tb;
       "ring": test_ring();
       "model": test_model();
       "fifo": test_fifo();
+      "reset_bypass": test_reset_bypass();
+      "late_trailer": test_late_trailer();
       default: fail({"unknown test ", name});
     endcase
     finish_run();
