@@ -37,13 +37,13 @@ through every routed repair round; its figures are marked "r22 copy".
 |---|---|---|---|---|
 | Sign-off, partition `rdo_quadrant` | SIGNOFF PASS | SIGNOFF PASS, 27 checks, rebuilt by one `make signoff` from a clean clone of d4e43ee (setup +0.427 ns, hold +0.079 ns), and again with the same figures from clean clones of 3faf3bb, 0dfa835 and e8ad781 | `make signoff`, [r17](runs/r17_straps_across_blocks.rst), [r19](runs/r19_clean_clone_top_route.rst), [r21](runs/r21_clean_clone_routed_repair.rst) | closed |
 | Sign-off, top `revati_rdo` | SIGNOFF PASS | not yet: SIGNOFF FAIL in r17, 24 checks passed; routing, drc and lvs failed only on their pending rows of the time (now removed, the three are clean); open electrical and goals (die area). r18: timing groups pass, electrical open with 31 slew pins (worst 0.667 ns) and one SRAM `dout1` at 27.61 fF against 27.56. r19: not built past the first detailed route. r21: routed (setup -0.191 ns, hold +0.061 ns, extracted, flow's report), stopped in the first routed repair round. r22 copy: five routed repair rounds routed clean; `signoff run --only timing,antenna,routing,placement` passed 10 checks (setup +0.368 ns, hold +0.101 ns, clocks, antenna, routing) with electrical open on 33 slew pins (worst 0.782 ns) and no SRAM pin over its capacitance limit | `signoff run`, [r17](runs/r17_straps_across_blocks.rst); `signoff run --only timing,electrical`, [r18](runs/r18_routed_clock_and_repair.rst); [r19](runs/r19_clean_clone_top_route.rst), [r21](runs/r21_clean_clone_routed_repair.rst), [r22](runs/r22_port_repeaters.rst) | open |
-| Setup at ss, 1.60 V, 100 C, 5% OCV, 13.333 ns | slack >= 0 | partition +0.427 ns; top +0.065 ns (r17), +0.254 ns (r18), +0.368 ns (r22 copy) (sign-off, extracted) | [r17](runs/r17_straps_across_blocks.rst), [r18](runs/r18_routed_clock_and_repair.rst) | met at both levels |
-| Hold at the fast corner | slack >= 0 | partition +0.079 ns; top +0.065 ns (r17), +0.101 ns (r18), +0.101 ns (r22 copy) (sign-off) | [r17](runs/r17_straps_across_blocks.rst), [r18](runs/r18_routed_clock_and_repair.rst) | met at both levels |
-| Flat timing through both levels | slack >= 0 | r18: `func` setup +0.269 ns at ss (`u_bin_writer0.write_bin[2]`), hold +0.086 ns at ff; `shift` setup +8.459 ns at ss, hold +0.086 ns at ff (r17: `func` +0.076 and +0.084 ns) | `scripts/own_flat_timing.tcl`, [r17](runs/r17_straps_across_blocks.rst), [r18](runs/r18_routed_clock_and_repair.rst) | met |
+| Setup at ss, 1.60 V, 100 C, 5% OCV, 13.333 ns | slack >= 0 | partition +0.427 ns; top *estimate* +0.065 ns (r17), +0.254 ns (r18), +0.368 ns (r22 copy) (sign-off, extracted; the top's paths include the SRAM's, on its typical-only view) | [r17](runs/r17_straps_across_blocks.rst), [r18](runs/r18_routed_clock_and_repair.rst) | met in the partition; top met as an *estimate* |
+| Hold at the fast corner | slack >= 0 | partition +0.079 ns; top *estimate* +0.065 ns (r17), +0.101 ns (r18), +0.101 ns (r22 copy) (sign-off; the top's paths include the SRAM's, on its typical-only view) | [r17](runs/r17_straps_across_blocks.rst), [r18](runs/r18_routed_clock_and_repair.rst) | met in the partition; top met as an *estimate* |
+| Flat timing through both levels | slack >= 0 | *estimate* (includes the SRAM paths), r18: `func` setup +0.269 ns at ss (`u_bin_writer0.write_bin[2]`), hold +0.086 ns at ff; `shift` setup +8.459 ns at ss, hold +0.086 ns at ff (r17: `func` +0.076 and +0.084 ns). The SRAM read path (`dout1` changes after the falling edge of `clk1` and is registered at the next rising edge) has no figure of its own yet | `scripts/own_flat_timing.tcl`, [r17](runs/r17_straps_across_blocks.rst), [r18](runs/r18_routed_clock_and_repair.rst) | met as an *estimate* |
 | Chain throughput | 2.4 Gb/s | 2.4001 Gb/s | bench `+test=workload`, commit 35db900 | closed |
 | Chain latency | 4 cycles | 4 (2 without bypass) | bench, largest over all runs | closed |
 | First local word after the upstream trailer | 5 cycles | 4 (2 without bypass) | bench | closed |
-| Burst of 32 x FIFO_DEPTH hits, hits lost | 0 | 0 | bench `+test=burst` | closed |
+| Burst of 32 x FIFO_DEPTH hits into one quadrant, accepted hits that do not leave on `chain_out` (counted drops included) | 0 | 64 of 128 at FIFO_DEPTH 4: a bin holds 64 words, so the hits after the 64th are dropped at the full bin and counted in the trailer. Every FIFO_DEPTH from 4 to 12 gives at least 128 hits | bench `+test=burst` | open: a miss set by the bin size |
 | Clock insertion, flop and SRAM pins, both levels | 6.0 ns | routed, flat, r18: `clk` 4.855 ns at ss and 1.782 ns at ff, `ring_clk` 4.522 ns and 1.692 ns, over 23,588 flip-flop and SRAM clock pins | `scripts/own_flat_timing.tcl`, [r17](runs/r17_straps_across_blocks.rst), [r18](runs/r18_routed_clock_and_repair.rst) | met |
 | Clock skew, whole domain | 0.7 ns | routed, flat, r18: `clk` 0.451 ns at ss and 0.168 ns at ff (r17: 0.722 ns at ss, earliest `u_bin_ram0.write_data[31]`); `ring_clk` 0.234 ns and 0.093 ns | `scripts/own_flat_timing.tcl`, [r18](runs/r18_routed_clock_and_repair.rst) | met in r18, not yet in a clean-clone run |
 | Hold buffers | under 8% of cell area | partition 2.0%; top 0.36%, flat 1.79% | `scripts/own_targets.tcl`, [r17](runs/r17_straps_across_blocks.rst) | met |
