@@ -33,7 +33,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=burst", "+test=latency", "+test=cluster", "+test=dead_neighbour", "+test=resets",
                  "+test=lost_trailer", "+test=overrun", "+test=ring", "+test=model", "+test=fifo",
-                 "+test=reset_bypass", "+test=late_trailer"]
+                 "+test=reset_bypass"]
   },
   "spec": "doc/interface.rst",
   "model": "model/rdo_model.py",

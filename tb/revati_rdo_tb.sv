@@ -182,6 +182,7 @@ module revati_rdo_tb;
   string test_name = "";
   real   period_ns = 13.333;
   int    error_count = 0;
+  int    errors_shown = 0;
   int    edge_count = 0;
   int    ring_edge_count = 0;
   int    step_edge = 0;
@@ -196,9 +197,10 @@ module revati_rdo_tb;
   // Report an error with the cycle number of the model files
   function automatic void fail(string text);
     error_count++;
-    if (error_count <= 40)
+    errors_shown++;
+    if (errors_shown <= 40)
       $display("ERROR cycle %0d (%0.1f ns): %s", step_edge - origin_edge, $realtime, text);
-    if (error_count == 40)
+    if (errors_shown == 40)
       $display("ERROR further errors are counted but not printed");
   endfunction
 
@@ -2689,7 +2691,7 @@ module revati_rdo_tb;
     $display("INFO abandoned requests: %0d applied whole, %0d kept the configuration in use", applied_whole, applied_none);
   endtask
 
-  // Configuration in use through rst_n alone, through rst_n after ring_rst_n, and cleared by both resets
+  // Configuration in use through rst_n alone, through rst_n after ring_rst_n, and cleared by both resets, then a late trailer
   task automatic test_reset_bypass();
     int lock_edge;
     int relock_edge;
@@ -2846,9 +2848,10 @@ module revati_rdo_tb;
     if (refused == 0)
       fail("the groups masked before power-up took every hit, so their masks were kept");
     wait_until(relock_edge + SLOT + 4);
-    up_enable = 1'b0;
-    wait_cycles(8);
     $display("INFO power-up checked, %0d errors so far", error_count);
+
+    // Continue on the same upstream with a late trailer
+    check_late_trailer(relock_edge + 2 * SLOT, serial);
   endtask
 
   // Lost trailers, skipped frames, late and repeated headers, cut local words and timebase reloads
@@ -2952,11 +2955,10 @@ module revati_rdo_tb;
   endtask
 
   // Awaited trailer after the slot of its frame, with the next header late from then on
-  task automatic test_late_trailer();
-    int lock_edge;
+  // It runs on the upstream that is already locked, from lock_edge, a cycle some way ahead in which a header leaves chain_out.
+  task automatic check_late_trailer(int lock_edge, int serial);
     int frame;
     int next_frame;
-    int serial;
     int trailer_out;
     int header_out;
     int words_first[4] = '{3, 3, 3, 2};
@@ -2964,14 +2966,10 @@ module revati_rdo_tb;
     int planned[2] = '{11, 22};
     int delivered[2] = '{0, 22};
     int counted[2] = '{11, 0};
-    serial = 1;
-    power_up();
-    ring_write(make_config(7, 0, 0, 0, '0), 0, 0);
-    wait_cycles(30);
-    up_words_min = 10;
-    up_words_max = 30;
-    start_upstream(step_edge + 20, 16'h5ff0, PATH_CHAIN);
-    wait_lock(lock_edge);
+
+    // Print the errors of this part even when the checks before it used up the limit
+    errors_shown = 0;
+    $display("INFO late trailer from cycle %0d", lock_edge - origin_edge);
     frame = frame_at(lock_edge);
     next_frame = (frame + 1) & 16'hffff;
 
@@ -3324,7 +3322,6 @@ module revati_rdo_tb;
       "model": test_model();
       "fifo": test_fifo();
       "reset_bypass": test_reset_bypass();
-      "late_trailer": test_late_trailer();
       default: fail({"unknown test ", name});
     endcase
     finish_run();
