@@ -412,6 +412,12 @@ module revati_rdo_tb;
   logic [127:0] last_offered = '0;
   logic [127:0] last_accepted = '0;
 
+  // Hits of a burst on one quadrant that leave on chain_out
+  int burst_quadrant = -1;
+  int burst_from = NEVER;
+  int burst_to = NEVER;
+  int burst_delivered = 0;
+
   // Hit words that masked groups would give if they took their hits
   logic [35:0] discarded_words[$];
 
@@ -1187,6 +1193,8 @@ module revati_rdo_tb;
       words_delivered++;
       if (frame_delivered.exists(item.frame))
         frame_delivered[item.frame]++;
+      if (next.group / 32 == burst_quadrant && next.first_cycle >= burst_from && next.first_cycle <= burst_to)
+        burst_delivered += next.hits;
     end
   endtask
 
@@ -2208,7 +2216,9 @@ module revati_rdo_tb;
   endtask
 
   // Burst of FIFO_DEPTH hits in distinct windows on every group of a quadrant
-  task automatic burst_on(int quadrants[$], int first, inout int serial, output int refused, output logic [127:0] extra_taken);
+  task automatic burst_on(int quadrants[$], int first, inout int serial, output int accepted, output int refused,
+                          output logic [127:0] extra_taken);
+    accepted = 0;
     refused = 0;
     for (int cycle = 0; cycle <= FIFO_DEPTH; cycle++)
       foreach (quadrants[index])
@@ -2218,6 +2228,7 @@ module revati_rdo_tb;
         end
     for (int cycle = 0; cycle < FIFO_DEPTH; cycle++) begin
       wait_until(first + cycle);
+      accepted += popcount(last_accepted);
       refused += popcount(last_offered & ~last_accepted);
     end
     wait_until(first + FIFO_DEPTH);
@@ -2238,14 +2249,19 @@ module revati_rdo_tb;
   task automatic test_burst();
     int lock_edge;
     int serial;
+    int accepted;
     int refused;
+    int burst_accepted;
+    int burst_refused;
+    int extra_accepted;
+    int extra_delivered;
+    int burst_counted;
     int lost;
     int frames[2];
     int queue_one[$];
     int queue_two[$];
     logic [127:0] taken;
     serial = 1;
-    lost = 0;
     power_up();
     up_words_min = 10;
     up_words_max = 50;
@@ -2255,21 +2271,24 @@ module revati_rdo_tb;
     // Burst on quadrant 2 alone
     queue_one.push_back(2);
     frames[0] = frame_at(lock_edge + SLOT + 20);
-    burst_on(queue_one, lock_edge + SLOT + 20, serial, refused, taken);
-    $display("INFO burst on quadrant 2: %0d hits refused", refused);
-    lost += refused;
+    burst_quadrant = 2;
+    burst_from = lock_edge + SLOT + 20;
+    burst_to = burst_from + FIFO_DEPTH - 1;
+    burst_on(queue_one, burst_from, serial, burst_accepted, burst_refused, taken);
+    $display("INFO burst on quadrant 2: %0d hits accepted, %0d refused", burst_accepted, burst_refused);
     check_extra(2, taken);
+    extra_accepted = popcount(taken);
 
     // Burst on quadrants 0, 1 and 3 together
     queue_two = '{0, 1, 3};
     frames[1] = frame_at(lock_edge + 2 * SLOT + 20);
-    burst_on(queue_two, lock_edge + 2 * SLOT + 20, serial, refused, taken);
-    $display("INFO burst on quadrants 0, 1 and 3: %0d hits refused", refused);
-    lost += refused;
+    burst_on(queue_two, lock_edge + 2 * SLOT + 20, serial, accepted, refused, taken);
+    $display("INFO burst on quadrants 0, 1 and 3: %0d hits accepted, %0d refused", accepted, refused);
     check_extra(0, taken);
     check_extra(1, taken);
     check_extra(3, taken);
 
+    // Check that every word of both burst frames is delivered or counted
     wait_until(lock_edge + 7 * SLOT + 4);
     foreach (frames[index]) begin
       int frame;
@@ -2283,10 +2302,21 @@ module revati_rdo_tb;
       $display("INFO burst frame %0d: %0d words, %0d delivered, %0d counted as dropped", frame, frame_expected[frame],
                frame_delivered[frame], frame_counted[frame]);
       if (missing > 0)
-        lost += missing;
+        fail($sformatf("burst frame %0d loses %0d words that are neither delivered nor counted", frame, missing));
       if (missing < 0)
         fail($sformatf("burst frame %0d counts %0d more drops than words", frame, -missing));
     end
+
+    // Count every hit of the quadrant 2 burst that is refused or never leaves on chain_out
+    // The frame also holds the extra hits taken after the burst, so their share is taken out of its counts.
+    if (frame_counted.exists(frames[0])) begin
+      extra_delivered = frame_delivered[frames[0]] - burst_delivered;
+      burst_counted = frame_counted[frames[0]] - (extra_accepted - extra_delivered);
+      $display("INFO burst on quadrant 2: %0d hits accepted, %0d delivered, %0d counted as dropped, %0d refused", burst_accepted,
+               burst_delivered, burst_counted, burst_refused);
+      $display("INFO extra hits on quadrant 2: %0d accepted, %0d delivered", extra_accepted, extra_delivered);
+    end
+    lost = burst_refused + burst_accepted - burst_delivered;
     $display("FIGURE burst_lost_hits %0d", lost);
     up_enable = 1'b0;
     wait_cycles(8);
