@@ -182,6 +182,7 @@ module revati_rdo_tb;
   string test_name = "";
   real   period_ns = 13.333;
   int    error_count = 0;
+  int    errors_shown = 0;
   int    edge_count = 0;
   int    ring_edge_count = 0;
   int    step_edge = 0;
@@ -196,9 +197,10 @@ module revati_rdo_tb;
   // Report an error with the cycle number of the model files
   function automatic void fail(string text);
     error_count++;
-    if (error_count <= 40)
+    errors_shown++;
+    if (errors_shown <= 40)
       $display("ERROR cycle %0d (%0.1f ns): %s", step_edge - origin_edge, $realtime, text);
-    if (error_count == 40)
+    if (errors_shown == 40)
       $display("ERROR further errors are counted but not printed");
   endfunction
 
@@ -409,6 +411,12 @@ module revati_rdo_tb;
   int frame_counted[int];
   logic [127:0] last_offered = '0;
   logic [127:0] last_accepted = '0;
+
+  // Hits of a burst on one quadrant that leave on chain_out
+  int burst_quadrant = -1;
+  int burst_from = NEVER;
+  int burst_to = NEVER;
+  int burst_delivered = 0;
 
   // Hit words that masked groups would give if they took their hits
   logic [35:0] discarded_words[$];
@@ -1185,6 +1193,8 @@ module revati_rdo_tb;
       words_delivered++;
       if (frame_delivered.exists(item.frame))
         frame_delivered[item.frame]++;
+      if (next.group / 32 == burst_quadrant && next.first_cycle >= burst_from && next.first_cycle <= burst_to)
+        burst_delivered += next.hits;
     end
   endtask
 
@@ -2206,7 +2216,9 @@ module revati_rdo_tb;
   endtask
 
   // Burst of FIFO_DEPTH hits in distinct windows on every group of a quadrant
-  task automatic burst_on(int quadrants[$], int first, inout int serial, output int refused, output logic [127:0] extra_taken);
+  task automatic burst_on(int quadrants[$], int first, inout int serial, output int accepted, output int refused,
+                          output logic [127:0] extra_taken);
+    accepted = 0;
     refused = 0;
     for (int cycle = 0; cycle <= FIFO_DEPTH; cycle++)
       foreach (quadrants[index])
@@ -2216,6 +2228,7 @@ module revati_rdo_tb;
         end
     for (int cycle = 0; cycle < FIFO_DEPTH; cycle++) begin
       wait_until(first + cycle);
+      accepted += popcount(last_accepted);
       refused += popcount(last_offered & ~last_accepted);
     end
     wait_until(first + FIFO_DEPTH);
@@ -2236,14 +2249,19 @@ module revati_rdo_tb;
   task automatic test_burst();
     int lock_edge;
     int serial;
+    int accepted;
     int refused;
+    int burst_accepted;
+    int burst_refused;
+    int extra_accepted;
+    int extra_delivered;
+    int burst_counted;
     int lost;
     int frames[2];
     int queue_one[$];
     int queue_two[$];
     logic [127:0] taken;
     serial = 1;
-    lost = 0;
     power_up();
     up_words_min = 10;
     up_words_max = 50;
@@ -2253,21 +2271,24 @@ module revati_rdo_tb;
     // Burst on quadrant 2 alone
     queue_one.push_back(2);
     frames[0] = frame_at(lock_edge + SLOT + 20);
-    burst_on(queue_one, lock_edge + SLOT + 20, serial, refused, taken);
-    $display("INFO burst on quadrant 2: %0d hits refused", refused);
-    lost += refused;
+    burst_quadrant = 2;
+    burst_from = lock_edge + SLOT + 20;
+    burst_to = burst_from + FIFO_DEPTH - 1;
+    burst_on(queue_one, burst_from, serial, burst_accepted, burst_refused, taken);
+    $display("INFO burst on quadrant 2: %0d hits accepted, %0d refused", burst_accepted, burst_refused);
     check_extra(2, taken);
+    extra_accepted = popcount(taken);
 
     // Burst on quadrants 0, 1 and 3 together
     queue_two = '{0, 1, 3};
     frames[1] = frame_at(lock_edge + 2 * SLOT + 20);
-    burst_on(queue_two, lock_edge + 2 * SLOT + 20, serial, refused, taken);
-    $display("INFO burst on quadrants 0, 1 and 3: %0d hits refused", refused);
-    lost += refused;
+    burst_on(queue_two, lock_edge + 2 * SLOT + 20, serial, accepted, refused, taken);
+    $display("INFO burst on quadrants 0, 1 and 3: %0d hits accepted, %0d refused", accepted, refused);
     check_extra(0, taken);
     check_extra(1, taken);
     check_extra(3, taken);
 
+    // Check that every word of both burst frames is delivered or counted
     wait_until(lock_edge + 7 * SLOT + 4);
     foreach (frames[index]) begin
       int frame;
@@ -2281,10 +2302,21 @@ module revati_rdo_tb;
       $display("INFO burst frame %0d: %0d words, %0d delivered, %0d counted as dropped", frame, frame_expected[frame],
                frame_delivered[frame], frame_counted[frame]);
       if (missing > 0)
-        lost += missing;
+        fail($sformatf("burst frame %0d loses %0d words that are neither delivered nor counted", frame, missing));
       if (missing < 0)
         fail($sformatf("burst frame %0d counts %0d more drops than words", frame, -missing));
     end
+
+    // Count every hit of the quadrant 2 burst that is refused or never leaves on chain_out
+    // The frame also holds the extra hits taken after the burst, so their share is taken out of its counts.
+    if (frame_counted.exists(frames[0])) begin
+      extra_delivered = frame_delivered[frames[0]] - burst_delivered;
+      burst_counted = frame_counted[frames[0]] - (extra_accepted - extra_delivered);
+      $display("INFO burst on quadrant 2: %0d hits accepted, %0d delivered, %0d counted as dropped, %0d refused", burst_accepted,
+               burst_delivered, burst_counted, burst_refused);
+      $display("INFO extra hits on quadrant 2: %0d accepted, %0d delivered", extra_accepted, extra_delivered);
+    end
+    lost = burst_refused + burst_accepted - burst_delivered;
     $display("FIGURE burst_lost_hits %0d", lost);
     up_enable = 1'b0;
     wait_cycles(8);
@@ -2689,7 +2721,7 @@ module revati_rdo_tb;
     $display("INFO abandoned requests: %0d applied whole, %0d kept the configuration in use", applied_whole, applied_none);
   endtask
 
-  // Configuration in use through rst_n alone, through rst_n after ring_rst_n, and cleared by both resets
+  // Configuration in use through rst_n alone, through rst_n after ring_rst_n, and cleared by both resets, then a late trailer
   task automatic test_reset_bypass();
     int lock_edge;
     int relock_edge;
@@ -2846,9 +2878,10 @@ module revati_rdo_tb;
     if (refused == 0)
       fail("the groups masked before power-up took every hit, so their masks were kept");
     wait_until(relock_edge + SLOT + 4);
-    up_enable = 1'b0;
-    wait_cycles(8);
     $display("INFO power-up checked, %0d errors so far", error_count);
+
+    // Continue on the same upstream with a late trailer
+    check_late_trailer(relock_edge + 2 * SLOT, serial);
   endtask
 
   // Lost trailers, skipped frames, late and repeated headers, cut local words and timebase reloads
@@ -2952,11 +2985,10 @@ module revati_rdo_tb;
   endtask
 
   // Awaited trailer after the slot of its frame, with the next header late from then on
-  task automatic test_late_trailer();
-    int lock_edge;
+  // It runs on the upstream that is already locked, from lock_edge, a cycle some way ahead in which a header leaves chain_out.
+  task automatic check_late_trailer(int lock_edge, int serial);
     int frame;
     int next_frame;
-    int serial;
     int trailer_out;
     int header_out;
     int words_first[4] = '{3, 3, 3, 2};
@@ -2964,14 +2996,10 @@ module revati_rdo_tb;
     int planned[2] = '{11, 22};
     int delivered[2] = '{0, 22};
     int counted[2] = '{11, 0};
-    serial = 1;
-    power_up();
-    ring_write(make_config(7, 0, 0, 0, '0), 0, 0);
-    wait_cycles(30);
-    up_words_min = 10;
-    up_words_max = 30;
-    start_upstream(step_edge + 20, 16'h5ff0, PATH_CHAIN);
-    wait_lock(lock_edge);
+
+    // Print the errors of this part even when the checks before it used up the limit
+    errors_shown = 0;
+    $display("INFO late trailer from cycle %0d", lock_edge - origin_edge);
     frame = frame_at(lock_edge);
     next_frame = (frame + 1) & 16'hffff;
 
@@ -3324,7 +3352,6 @@ module revati_rdo_tb;
       "model": test_model();
       "fifo": test_fifo();
       "reset_bypass": test_reset_bypass();
-      "late_trailer": test_late_trailer();
       default: fail({"unknown test ", name});
     endcase
     finish_run();
