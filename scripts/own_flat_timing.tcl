@@ -254,6 +254,7 @@ proc time_session { } {
 
   # Report the SRAM read paths on their own
   # The macro has only a typical Liberty view, so these slacks are estimates.
+  # Read the path's figures before the report, which frees the path objects.
   set read_pins {}
   foreach sram [get_cells -hierarchical * -filter "ref_name == $sram_master"] {
     foreach pin [get_pins -of_objects $sram -filter "direction == output"] {
@@ -277,10 +278,11 @@ proc time_session { } {
       continue
     }
     set path [lindex $paths 0]
+    set slack [get_property $path slack]
+    set endpoint [get_full_name [get_property $path endpoint]]
     report_checks -path_delay $delay -through $read_pins -fields {slew capacitance fanout} -digits 3 \
       > $reports/sram_read_${check}.rpt
-    puts "own_flat_time: sram_read $check [get_property $path slack]\
-      [string map {" " _} [get_full_name [get_property $path endpoint]]]"
+    puts "own_flat_time: sram_read $check $slack [string map {" " _} $endpoint]"
   }
 
   if { ![info exists ::env(OWN_CLOCK_REPORT)] } {
