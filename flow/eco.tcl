@@ -93,6 +93,70 @@ proc drop_round { reason } {
   exit
 }
 
+# Give the drivers of the signal nets whose extracted slew misses its limit
+proc slew_drivers { } {
+  set block [ord::get_db_block]
+  sta::redirect_string_begin
+  report_check_types -violators -max_slew
+  set text [sta::redirect_string_end]
+  set drivers [dict create]
+  foreach line [split $text "\n"] {
+    if { ![regexp {^\s*(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> inst_name pin_name] } {
+      continue
+    }
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+    if { $inst eq "NULL" } {
+      continue
+    }
+    set iterm [$inst findITerm $pin_name]
+    if { $iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    foreach net_iterm [$net getITerms] {
+      if { [$net_iterm isOutputSignal] } {
+        dict set drivers [[$net_iterm getInst] getName] [$net getName]
+      }
+    }
+  }
+  return $drivers
+}
+
+# Give the master of the same function with at least twice the drive, or
+# the strongest one above it
+proc stronger_master { master_name } {
+  if { ![regexp {^(.+)_([0-9]+)$} $master_name -> base drive] } {
+    return ""
+  }
+  set candidates {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set name [$master getName]
+      if { ![regexp "^[string map {. \\.} $base]_(\[0-9\]+)\$" $name -> other] || $other <= $drive } {
+        continue
+      }
+      set usable 1
+      foreach pattern [concat $::env(DONT_USE_CELLS) $::env(REPAIR_DONT_USE_CELLS)] {
+        if { [string match $pattern $name] } {
+          set usable 0
+        }
+      }
+      if { $usable } {
+        lappend candidates [list $other $master]
+      }
+    }
+  }
+  set candidates [lsort -integer -index 0 $candidates]
+  foreach candidate $candidates {
+    if { [lindex $candidate 0] >= 2 * $drive } {
+      return [lindex $candidate 1]
+    }
+  }
+  if { [llength $candidates] } {
+    return [lindex $candidates end 1]
+  }
+  return ""
+}
+
 # Stop when nothing misses, with the input as the result
 # The rounds after the level's timing rounds repair only the antennas that
 # the last route broke, since the finish stage fails on any antenna left.
@@ -145,6 +209,30 @@ if { $antennas > 0 } {
   }
   global_route -start_incremental {*}$incremental
 
+  # Size up the drivers of the nets that miss their slew limit on the
+  # extracted wires, in place of the slew and capacitance repair
+  # That repair sees each net on its placement estimate, which runs shorter
+  # than the routed wire on the worst nets. On r23's routed top it left every
+  # extracted slew miss and changed 492 nets that missed only on estimates,
+  # whose route then began at 22,759 violations (runs/r23). Clock nets and
+  # clock buffers are left to the clock tree.
+  if { $::env(ECO_SLEW_UPSIZE) eq "1" } {
+    set upsized 0
+    dict for {inst_name net_name} [slew_drivers] {
+      set inst [$block findInst $inst_name]
+      set master_name [[$inst getMaster] getName]
+      if { [$inst isDoNotTouch] || [$inst isFixed] || [string match *clk* $master_name] } {
+        continue
+      }
+      set master [stronger_master $master_name]
+      if { $master ne "" && [$inst swapMaster $master] } {
+        incr upsized
+      }
+    }
+    puts "eco: round $::env(ECO_ROUND) sized up $upsized drivers of nets over the slew limit on the extracted wires"
+    read_wires $input
+  }
+
   # Rebalance the clock in the first round, where the level asks for it,
   # and estimate the wires again, since the repair refuses to start while
   # nets that the new buffers changed have no estimate (EST-0104)
@@ -169,7 +257,9 @@ if { $antennas > 0 } {
   # route that join stopped the second round with GRT-0703 and the whole
   # build with it (runs/r21).
   set failed [catch {
-    repair_design -slew_margin $::env(REPAIR_MARGIN_PCT) -cap_margin $::env(REPAIR_MARGIN_PCT)
+    if { $::env(ECO_SLEW_UPSIZE) ne "1" } {
+      repair_design -slew_margin $::env(REPAIR_MARGIN_PCT) -cap_margin $::env(REPAIR_MARGIN_PCT)
+    }
     foreach inst $antenna_buffers {
       $inst setDoNotTouch 1
     }

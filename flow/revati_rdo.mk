@@ -168,6 +168,9 @@ export ECO_ROUNDS = 4
 # The fourth round of a copy of r22 was a timing round, and its route left
 # three antenna nets, which stopped the finish stage (runs/r22).
 export ECO_ANTENNA_ROUNDS = 2
+# Each timing round sizes up the drivers of the nets that miss their slew
+# limit on the extracted wires, in place of the slew repair on estimates
+export ECO_SLEW_UPSIZE = 1
 # The first routed round balances the register tree again on the extracted
 # wires, with the tree script's window and skew buffers
 export ECO_CLOCK_TCL = flow/revati_rdo/eco_clock.tcl
