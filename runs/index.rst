@@ -477,3 +477,13 @@ first column. Slack figures are in ns at the slow corner for setup and the fast 
      - 0 (top)
      - 0 (top route; copy's repair rounds)
      - partition 254,170
+   * - r23_reset_mends_full_run.rst
+     - c3118c6 (make signoff in one clone; the partition built at e4aae85 and the top from 54967c1, with the same build inputs, and the routed repair stage again at c3118c6)
+     - rdo_quadrant, revati_rdo
+     - both levels to sign-off and own checks; partition: sign-off PASS; top: SIGNOFF FAIL on one output path (-0.096 ns) and 75 slew pins, open die area and burst
+     - partition +0.427; top -0.096 (output port), +0.196 internal
+     - partition 0; top -0.096
+     - partition +0.079; top +0.100
+     - 102 (top)
+     - 0 (top)
+     - partition 254,170; top 204,006

@@ -11,114 +11,57 @@ An 8-bit register ring on its own clock holds the configuration. The block is bu
 
 The routed top level on its 3,674.9 x 1,229.4 um floorplan (2.99 to 1), metal layers: the four partitions
 in the top row over the four SRAMs, the merge and the chain's registers in the middle gap, and the top's
-other logic in the write strip and the chain corridor. The picture is of the routed top of r17.
+other logic in the write strip and the chain corridor. The picture is of the routed top of r23.
 
 The specification is in `doc/` (start with `doc/interface.rst` and `doc/plan.rst`). Run records are in
 `runs/`, and open items with their figures in `signoff/pending`.
 
 ## Status
 
-The design is **not signed off**, and release 1.0 is not yet marked. The figures below name the commit and
-the run that produced them. A figure marked *estimate* rests on an unrouted database, ideal clocks or the
-SRAM's typical-only model. The last complete `make signoff` from a clean clone is r17 (commit d4e43ee).
-r18 took the routed top of r17 through the routed repair stage of commit 02f6ebc, on a copy, and then through
-the finish stage, sign-off's timing and electrical groups and the project's flat timing; its figures are
-marked r18. The next `make signoff` from a clean clone, r19 (commit 0dfa835), signed off the partition
-again and stopped at the top's first detailed route on one met4 spacing beside an SRAM pin. r21, from a
-clean clone of e8ad781 with the fixes up to a369deb pulled in before the stages that they change, signed
-off the partition again and routed the top with no overflow, no antenna and no routing violation, and was
-stopped in the first round of the routed repair stage, so it gives no repaired or signed-off top either.
-r22, from a clean clone of 064d1d8, signed off the partition again, routed the top (its first detailed
-route converged in 7 passes against 25) and was stopped in its first routed repair round when the session
-ended. A copy of r21's build with the top's scripts of 064d1d8, whose routed top equals r22's, went ahead
-through every routed repair round; its figures are marked "r22 copy".
+The design is **not signed off**, and release 1.0 is not yet marked. The figures below come from r23, one
+`make signoff` at commit c3118c6 with both levels built, signed off and checked in one clone, unless a row
+names another run. A figure marked *estimate* rests on the SRAM's typical-only timing view, which the kit
+gives for every corner (derated by 10% each way). The partition signs off. The top passes 26 of sign-off's
+checks, among them drc, lvs, antenna, routing, ir, clocks and hold, and fails on one output path
+(`byp_out_data[25]`, -0.096 ns at ss) and on 75 pins over the slew limit at ss; its die area and burst
+goals are open after three attempts and by the bin size. These items, with their causes, are in
+`signoff/pending`, and the run record gives the details.
 
 | Target (specification) | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Sign-off, partition `rdo_quadrant` | SIGNOFF PASS | SIGNOFF PASS, 27 checks, rebuilt by one `make signoff` from a clean clone of d4e43ee (setup +0.427 ns, hold +0.079 ns), and again with the same figures from clean clones of 3faf3bb, 0dfa835 and e8ad781 | `make signoff`, [r17](runs/r17_straps_across_blocks.rst), [r19](runs/r19_clean_clone_top_route.rst), [r21](runs/r21_clean_clone_routed_repair.rst) | closed |
-| Sign-off, top `revati_rdo` | SIGNOFF PASS | not yet: SIGNOFF FAIL in r17, 24 checks passed; routing, drc and lvs failed only on their pending rows of the time (now removed, the three are clean); open electrical and goals (die area). r18: timing groups pass, electrical open with 31 slew pins (worst 0.667 ns) and one SRAM `dout1` at 27.61 fF against 27.56. r19: not built past the first detailed route. r21: routed (setup -0.191 ns, hold +0.061 ns, extracted, flow's report), stopped in the first routed repair round. r22 copy: five routed repair rounds routed clean; `signoff run --only timing,antenna,routing,placement` passed 10 checks (setup +0.368 ns, hold +0.101 ns, clocks, antenna, routing) with electrical open on 33 slew pins (worst 0.782 ns) and no SRAM pin over its capacitance limit | `signoff run`, [r17](runs/r17_straps_across_blocks.rst); `signoff run --only timing,electrical`, [r18](runs/r18_routed_clock_and_repair.rst); [r19](runs/r19_clean_clone_top_route.rst), [r21](runs/r21_clean_clone_routed_repair.rst), [r22](runs/r22_port_repeaters.rst) | open |
-| Setup at ss, 1.60 V, 100 C, 5% OCV, 13.333 ns | slack >= 0 | partition +0.427 ns; top *estimate* +0.065 ns (r17), +0.254 ns (r18), +0.368 ns (r22 copy) (sign-off, extracted; the top's paths include the SRAM's, on its typical-only view) | [r17](runs/r17_straps_across_blocks.rst), [r18](runs/r18_routed_clock_and_repair.rst) | met in the partition; top met as an *estimate* |
-| Hold at the fast corner | slack >= 0 | partition +0.079 ns; top *estimate* +0.065 ns (r17), +0.101 ns (r18), +0.101 ns (r22 copy) (sign-off; the top's paths include the SRAM's, on its typical-only view) | [r17](runs/r17_straps_across_blocks.rst), [r18](runs/r18_routed_clock_and_repair.rst) | met in the partition; top met as an *estimate* |
-| Flat timing through both levels | slack >= 0 | *estimate* (includes the SRAM paths), r18: `func` setup +0.269 ns at ss (`u_bin_writer0.write_bin[2]`), hold +0.086 ns at ff; `shift` setup +8.459 ns at ss, hold +0.086 ns at ff (r17: `func` +0.076 and +0.084 ns). The SRAM read path (`dout1` changes after the falling edge of `clk1` and is registered at the next rising edge) has no figure of its own yet | `scripts/own_flat_timing.tcl`, [r17](runs/r17_straps_across_blocks.rst), [r18](runs/r18_routed_clock_and_repair.rst) | met as an *estimate* |
-| Chain throughput | 2.4 Gb/s | 2.4001 Gb/s | bench `+test=workload`, commit 35db900 | closed |
+| Sign-off, partition `rdo_quadrant` | SIGNOFF PASS | SIGNOFF PASS, 27 checks (setup +0.427 ns, hold +0.079 ns), the same figures as in r17 to r22 | `make signoff`, [r23](runs/r23_reset_mends_full_run.rst) | closed |
+| Sign-off, top `revati_rdo` | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passed; failed slack (one output path) and electrical (75 slew pins in `func` and `shift` at ss); open goals (die area, burst) | `make signoff`, [r23](runs/r23_reset_mends_full_run.rst) | open |
+| Setup at ss, 1.60 V, 100 C, 5% OCV, 13.333 ns | slack >= 0 | partition +0.427 ns; top *estimate* +0.196 ns on internal paths and -0.096 ns on output `byp_out_data[25]` (1 of 260 output endpoints), extracted | sign-off, [r23](runs/r23_reset_mends_full_run.rst) | met in the partition; top missed on one output |
+| Hold at the fast corner | slack >= 0 | partition +0.079 ns; top *estimate* +0.100 ns | sign-off, [r23](runs/r23_reset_mends_full_run.rst) | met in the partition; top met as an *estimate* |
+| Flat timing through both levels | slack >= 0 | *estimate*: `func` setup +0.108 ns at ss (`byp_out_data[25]`), hold +0.086 ns at ff; `shift` +7.613 and +0.086 ns. SRAM read path from `dout1` (changes after the falling edge of `clk1`, registered at the next rising edge) on its own: setup +5.420 ns at ss, hold +6.589 ns | `scripts/own_flat_timing.tcl`, [r23](runs/r23_reset_mends_full_run.rst) | met as an *estimate* |
+| Chain throughput | 2.4 Gb/s | 2.4001 Gb/s | bench `+test=workload`, [r23](runs/r23_reset_mends_full_run.rst) | closed |
 | Chain latency | 4 cycles | 4 (2 without bypass) | bench, largest over all runs | closed |
 | First local word after the upstream trailer | 5 cycles | 4 (2 without bypass) | bench | closed |
-| Burst of 32 x FIFO_DEPTH hits into one quadrant, accepted hits that do not leave on `chain_out` (counted drops included) | 0 | 64 of 128 at FIFO_DEPTH 4: a bin holds 64 words, so the hits after the 64th are dropped at the full bin and counted in the trailer. Every FIFO_DEPTH from 4 to 12 gives at least 128 hits | bench `+test=burst` | open: a miss set by the bin size |
-| Clock insertion, flop and SRAM pins, both levels | 6.0 ns | routed, flat, r18: `clk` 4.855 ns at ss and 1.782 ns at ff, `ring_clk` 4.522 ns and 1.692 ns, over 23,588 flip-flop and SRAM clock pins | `scripts/own_flat_timing.tcl`, [r17](runs/r17_straps_across_blocks.rst), [r18](runs/r18_routed_clock_and_repair.rst) | met |
-| Clock skew, whole domain | 0.7 ns | routed, flat, r18: `clk` 0.451 ns at ss and 0.168 ns at ff (r17: 0.722 ns at ss, earliest `u_bin_ram0.write_data[31]`); `ring_clk` 0.234 ns and 0.093 ns | `scripts/own_flat_timing.tcl`, [r18](runs/r18_routed_clock_and_repair.rst) | met in r18, not yet in a clean-clone run |
-| Hold buffers | under 8% of cell area | partition 2.0%; top 0.36%, flat 1.79% | `scripts/own_targets.tcl`, [r17](runs/r17_straps_across_blocks.rst) | met |
-| Utilization, partitions | 50% | 50.0% at floorplan sizing, 253,980 um2 of cells routed on a 541,820 um2 die | partition sign-off, r13 | closed |
-| Utilization, top's free area | 45% | 19.1% of the free rows on the routed tops of r16 and r17, with the middle gap at 61.1%. At most about 47% with strips of zero height at 3 to 1 (`doc/plan.rst`, Main sizes) | `scripts/own_targets.tcl`, [r17](runs/r17_straps_across_blocks.rst) | open after three attempts (r11 to r13) |
-| Die area (locked goal) | at most 3,720,000 um2 | 4,518,100 um2 (3,674.9 x 1,229.4 um) | `signoff` goals, [r17](runs/r17_straps_across_blocks.rst) | open after three attempts (r11 to r13) |
-| Channels between partitions | at most 40 um | 39.10 um | top floorplan, r13 | met |
-| Static IR drop, both levels added | 3% per rail | top at sign-off 1.07%; both levels added 1.093% (VPWR) and 1.04% (VGND), with the supply at the five spine feet on the bottom edge | `signoff` ir, `scripts/own_ir_sum.py`, [r17](runs/r17_straps_across_blocks.rst) | met |
+| Burst of 32 x FIFO_DEPTH hits into one quadrant, accepted hits that do not leave on `chain_out` (counted drops included) | 0 | 64 of 128 at FIFO_DEPTH 4: a bin holds 64 words, so the hits after the 64th are dropped at the full bin and counted in the trailer. Every FIFO_DEPTH from 4 to 12 gives at least 128 hits | bench `+test=burst` (commit 08691dd), [r23](runs/r23_reset_mends_full_run.rst) | open: a miss set by the bin size |
+| Clock insertion, flop and SRAM pins, both levels | 6.0 ns | routed, flat: `clk` 4.829 ns at ss and 1.771 ns at ff, `ring_clk` 4.871 ns and 1.832 ns, over 23,590 `clk` and 301 `ring_clk` flip-flop and SRAM clock pins | `scripts/own_flat_timing.tcl`, [r23](runs/r23_reset_mends_full_run.rst) | met |
+| Clock skew, whole domain | 0.7 ns | routed, flat: `clk` 0.801 ns at ss and 0.285 ns at ff (earliest `u_bin_ram3.write_data[20]`, latest partition flip-flops); `ring_clk` 0.275 ns and 0.112 ns. Top registers alone: 0.769 ns at ss, latest the `byp_out` registers. r18 read 0.451 ns flat | `scripts/own_flat_timing.tcl`, `scripts/own_targets.tcl`, [r23](runs/r23_reset_mends_full_run.rst) | open at ss |
+| Hold buffers | under 8% of cell area | partition 2.0%; top 0.62%, flat 1.82% | `scripts/own_targets.tcl`, [r23](runs/r23_reset_mends_full_run.rst) | met |
+| Utilization, partitions | 50% | 49.9%, 262,975 um2 of cells and taps on 526,724 um2 of rows | `scripts/own_targets.tcl`, [r23](runs/r23_reset_mends_full_run.rst) | closed |
+| Utilization, top's free area | 45% | 19.6% of the free rows, with the middle gap at 61.7%. At most about 47% with strips of zero height at 3 to 1 (`doc/plan.rst`, Main sizes) | `scripts/own_targets.tcl`, [r23](runs/r23_reset_mends_full_run.rst) | open after three attempts (r11 to r13) |
+| Die area (locked goal) | at most 3,720,000 um2 | 4,518,118 um2 (3,674.94 x 1,229.44 um) | `signoff` goals, [r23](runs/r23_reset_mends_full_run.rst) | open after three attempts (r11 to r13) |
+| Channels between partitions | at most 40 um | 39.10 um | `scripts/own_targets.tcl`, [r23](runs/r23_reset_mends_full_run.rst) | met |
+| Static IR drop, both levels added | 3% per rail | top at sign-off 1.065% (VPWR) and 1.018% (VGND); both levels added 1.088% and 1.035%, with the supply at the five spine feet on the bottom edge | `signoff` ir, `scripts/own_ir_sum.py`, [r23](runs/r23_reset_mends_full_run.rst) | met |
 | Partition cells (estimate 16,000) | FIFO_DEPTH 4 to 12 | 16,531 at FIFO_DEPTH 4 | synthesis ([r01](runs/r01_fifo_depth.rst)) | set |
-| Top's own cells (estimate 14,000) | | 12,085 at synthesis | synthesis | recorded |
-| Outline, about 3 to 1 | 3 to 1 | 3,674.9 x 1,229.4 um, 2.99 to 1, measured on the routed top by the targets script, with the partition widened to 869.86 um (r13) | `scripts/own_targets.tcl`, [r17](runs/r17_straps_across_blocks.rst) | met, top not signed off |
-| Top global route | no overflow | r19, r21 and r22: no overflow (r17: 34 overflows left for the detailed router). With the met3 blockages in the SRAMs' pin bands, the first detailed route converged in 25 passes in r21, and in 7 in r22 with the chain's port nets repeated along the corridor; three antenna rounds left no antenna in both | [r17](runs/r17_straps_across_blocks.rst), [r19](runs/r19_clean_clone_top_route.rst), [r21](runs/r21_clean_clone_routed_repair.rst), [r22](runs/r22_port_repeaters.rst) | met in r22 |
-| Scan shift, partition | every chain flushes | 8 chains of 677 to 678 flops flush intact | `scripts/own_scan_sim.py rdo_quadrant`, [r17](runs/r17_straps_across_blocks.rst) | closed in the partition |
-| Scan shift, top | every chain flushes | 37 chains (32 partition chains through the top, 4 `clk` chains, 1 `ring_clk` chain) flush intact | `scripts/own_scan_sim.py revati_rdo`, [r17](runs/r17_straps_across_blocks.rst) | met |
+| Top's own cells (estimate 14,000) | | 12,584 at synthesis | sign-off size, [r23](runs/r23_reset_mends_full_run.rst) | recorded |
+| Outline, about 3 to 1 | 3 to 1 | 3,674.9 x 1,229.4 um, 2.99 to 1 | `scripts/own_targets.tcl`, [r23](runs/r23_reset_mends_full_run.rst) | met |
+| Top global route | no overflow | 102 overflows at global route (r22: none); the first detailed route converged in 15 passes and the routed repair rounds routed clean | [r23](runs/r23_reset_mends_full_run.rst) | missed at global route, routed clean |
+| Scan shift, partition | every chain flushes | 8 chains of 677 to 678 flops flush intact | `scripts/own_scan_sim.py rdo_quadrant`, [r23](runs/r23_reset_mends_full_run.rst) | closed |
+| Scan shift, top | every chain flushes | 37 chains (32 partition chains through the top, 4 `clk` chains of 472 or 473, the `ring_clk` chain of 295) flush intact | `scripts/own_scan_sim.py revati_rdo`, [r23](runs/r23_reset_mends_full_run.rst) | met |
 | Four-state simulation | no unknown control output after reset | 0 unknown samples of 4,752 | `scripts/own_xprop.py` in CI | closed |
-| Mutants | 26 of 30, 14 of 20 | top 27/30 and 20/20 (survivors 6, 13 and 26); partition 29/30 and 20/20 with its own-port bench (28/30 and 19/20 at a release, which counts the top-level bench only) | `signoff --only mutants` | met, survivors listed |
-| Coverage | 90% lines and branches | top 99.6% and 98.4%; partition 100% and 100% | `signoff --only coverage` | closed |
+| Mutants | 26 of 30, 14 of 20 | top 28/30 and 20/20 (survivors 6 and 26; 13 proved equivalent by sign-off); partition 29/30 and 20/20 with its own-port bench (survivor 15) | `signoff` mutants, [r23](runs/r23_reset_mends_full_run.rst) | met, survivors listed |
+| Coverage | 90% lines and branches | top 99.6% and 98.0%; partition 100% and 100% | `signoff` coverage, [r23](runs/r23_reset_mends_full_run.rst) | closed |
 | Hand-off views | every view built and read back | `make handoff`, `handoff_check` (10 items) and `handoff_check_selftest` (each broken view fails) pass on the databases of r17; the text views in `views/` are from r17 | `make handoff_check`, [r17](runs/r17_straps_across_blocks.rst) | built from a database that is not signed off |
 
 Two limits of the requirements stay missed after three well-founded attempts on the outline (r11, r12 and
 r13): the top's free area at 45% utilization and the locked die-area goal that follows from it. At 3 to 1
 the free area is the SRAM row's gaps and the strips, and 45% of it would need strips of zero height. The
-strips that route are 190 um in all, so the top's cells fill 19.1% of its free rows and the die is
-4,518,100 um2 against 3,720,000 (`doc/plan.rst`, Main sizes). Both stand in `signoff/pending`.
-
-The routed top of r17 left three items that the routed database decides. The flat skew of `clk` at ss was
-0.722 ns, because the tree is balanced on placement estimates and the middle gap's dense leaves came
-0.2 ns later on the routed wires while the end blocks' taps did not. The first routed repair round now
-balances the register tree again with the extracted wires (66 buffers), and r18 read 0.451 ns flat. The
-routed repair estimated none of the nets that it changed (EST-0027) and ended 650 to 820 um runs of met1 on
-a `buf_6`; it now estimates them. Its rounds were dropped on met5 shorts at the SRAM row's bottom strap,
-because the incremental global route, with overflow allowed and two congestion iterations, ran the changed
-nets on met4 through the SRAMs' blockages; it now routes them with 30 iterations and no overflow, and every
-round of r18 routed clean. Open on the top are 31 slew pins, the worst of them on nets of 650 to 800 um from a
-repair buffer to an antenna buffer that run mostly on met1 at about 1.5 times their Steiner length, one SRAM
-`dout1` at 0.2% over its capacitance limit (its capture register stood 75 um from the pin; the placement now
-puts every capture register beside its pin, at 18.9 um at most on a copy of the r17 floorplan), the two area
-goals, and a `make signoff` from a clean clone with these changes.
-
-The `make signoff` of r19, from a clean clone of 0dfa835 with these changes, signed off the partition again
-and stopped at the top's first detailed route, whose 64 passes ended on one met4 spacing beside SRAM 1's
-`din0[31]` pin. The net's guides ran on met3 along the 1.36 um band that the SRAM leaves free between its pin
-edge and its supply ring, and the violation lay in that band, 0.255 um from the grown blockage beside the
-pin. The route stage now routes the nets of its last violations again (both tries ended on the same spot),
-and the top's grid script blocks met3 in each SRAM's pin bands, so that the pins are reached on met4. On a
-copy of r19's global route with those blockages, the detailed route ended with no violation in 13 passes,
-and each SRAM `dout1` net carried at most 5.8 fF at ss, against 27.93 fF in r17. The first antenna round on that
-copy inserted 256 diodes and its route then stopped on a reset pin with no access point (DRT-1231). The
-router loses that pin's access point only when a worker takes up the routed net around it. A route that
-stops so now lists the pins and runs again in a new session, which takes up those nets' wires first, and
-the round then routed clean (runs/r19).
-
-The copy, taken on through the routed repair stage ahead of r21, showed that every round after the first
-stopped with GRT-0703, because the incremental global router could not join the routes of the two nets of
-a buffer that the timing repair removed. The routed timing repair now keeps every buffer, a later round
-that stops with an error is dropped like one that leaves routing violations, and a round repairs the
-antennas that the last route left before any further timing repair, so that the finish stage's antenna
-gate is never left to a dropped round. The repair of routed slews on wires twice their estimate (runs/r20),
-which had taken single rounds on a copy of r18 from 31 slew pins to about 10, was taken out, since its
-second round stopped in the same way. In r21 the first routed repair round changed 597 nets (64 clock
-buffers, 41 repair and 58 hold buffers) and its detailed route began at 12,995 violations against 6,817 on
-the copy, and stood at 268 after 13 passes when the run was stopped (runs/r21). Nine tenths of its
-violations lay in the corridor under the middle gap and SRAM 2. The cells there were the repair's repeaters
-of the chain, bypass and ring port nets: the repair spaced each net's repeaters about 300 um from its
-driver, these nets start and end together, so every bit's repeater fell at the same few places, and
-legalization packed 86 of them into one tile of 100 by 50 um. The placement script now repeats those 164
-nets itself along the corridor, a `buf_8` every 280 um with each bit at its own height and at one of eight
-phases of the spacing, and the worst corridor tile went from 85% to 70% at placement. Repeaters in the gaps
-with the nets held against the repairs were tried first and dropped, because the global router still ran
-the held nets through the corridor on met1 to met3, where they broke the slew limit and no repair could
-reach them (runs/r22). On the copy ahead of r22 the first routed repair round then routed clean in 9
-passes (47 minutes), and four more rounds followed. The fourth round, a timing round, left three antenna
-nets that stopped the finish stage, so the stage now ends with up to two rounds that repair only antennas.
-The next item is a `make signoff` from a clean clone that reaches the top's sign-off, which takes about
-five hours at 8 threads.
+strips that route are 190 um in all, so the top's cells fill 19.6% of its free rows (r23) and the die is
+4,518,118 um2 against 3,720,000 (`doc/plan.rst`, Main sizes). Both stand in `signoff/pending`.
 
 The top-level bench tests every partition where it stands, and a second bench drives one partition alone
 at its own ports (`tb/rdo_quadrant_tb.sv`, runs `traffic` and `resets`, given as an extra bench in the
@@ -130,8 +73,9 @@ the first cycle after it. It catches partition mutants 3 and 98 (`active` stuck 
 hides them. Note that sign-off counts an extra bench for coverage and mutants but not at a release, where
 the partition's figures are those of the top-level bench alone (28 of 30 and 19 of 20).
 
-Four mutants survive, partition 15 and top 6, 13 and 26. No input that the specification allows tells
-them from the design, so they stay listed as survivors and are not excluded.
+Three mutants survive, partition 15 and top 6 and 26. No input that the specification allows tells
+them from the design, so they stay listed as survivors and are not excluded. Sign-off now proves top
+mutant 13 equivalent and draws another in its place; the reasoning below is kept for it.
 
 Top mutant 13 takes the reset off `active` in quadrant 0, so that `active` is 1 from the first edge of
 `clk` on and stays 1 through every later reset. `active` is read only by the ready term of the quadrant's
@@ -193,9 +137,11 @@ of 129 cycles from first hit to `hit_valid` under saturation, against 138 allowe
 
 ## RTL freeze
 
-The RTL is frozen at commit 4ce9e5a, the last RTL change, which the top's placement reports called for
-(runs/r09). From then on an RTL change needs a reason from a report, a review finding or a failing test,
-named in its commit message. CI checks the coverage from the freeze on.
+The RTL was frozen at commit 4ce9e5a, which the top's placement reports called for (runs/r09). The one
+change since is 0c16fe2, which mends two defects found by tests at the block's ports: the configuration in
+use after an `rst_n` alone, and the drop count of a late awaited trailer. Every RTL change needs a reason
+from a report, a review finding or a failing test, named in its commit message. CI checks the coverage from
+the freeze on.
 
 ## Using the repository
 
