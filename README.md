@@ -55,7 +55,7 @@ goals are open after three attempts and by the bin size. These items, with their
 | Four-state simulation | no unknown control output after reset | 0 unknown samples of 4,752 | `scripts/own_xprop.py` in CI | closed |
 | Mutants | 26 of 30, 14 of 20 | top 28/30 and 20/20 (survivors 6 and 26; 13 proved equivalent by sign-off); partition 29/30 and 20/20 with its own-port bench (survivor 15) | `signoff` mutants, [r23](runs/r23_reset_mends_full_run.rst) | met, survivors listed |
 | Coverage | 90% lines and branches | top 99.6% and 98.0%; partition 100% and 100% | `signoff` coverage, [r23](runs/r23_reset_mends_full_run.rst) | closed |
-| Hand-off views | every view built and read back | `make handoff`, `handoff_check` (10 items) and `handoff_check_selftest` (each broken view fails) pass on the databases of r17; the text views in `views/` are from r17 | `make handoff_check`, [r17](runs/r17_straps_across_blocks.rst) | built from a database that is not signed off |
+| Hand-off views | every view built and read back | `make handoff_views` and `handoff_check` (10 items) pass on the databases of r23; the text views in `views/` are from r23, on which the top is not signed off | `make handoff_check`, [r23](runs/r23_reset_mends_full_run.rst) | built from a database that is not signed off |
 
 Two limits of the requirements stay missed after three well-founded attempts on the outline (r11, r12 and
 r13): the top's free area at 45% utilization and the locked die-area goal that follows from it. At 3 to 1
