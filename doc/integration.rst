@@ -67,7 +67,7 @@ Pins
 ====
 
 Every signal pin stands on the block's edge, and the abstract gives its box.
-The figures below are those of the routed block of r17, as the hand-off check
+The figures below are those of the routed block of r23, as the hand-off check
 reads them from the abstract.
 
 .. list-table::
@@ -118,11 +118,11 @@ bottom edge (x in um from the block's left edge, y = 1.0 um):
 
 The abstract also gives both nets on met1, met4 and met5 over the block. The
 3% static drop of the requirements is shared as 1% inside the partition and
-2% in the top's grid, with 8 mW in each SRAM. On the routed block of r17
-sign-off's static analysis, fed at those ten points, read 1.07% at the top,
-and the two levels added gave 1.093% on ``VPWR`` and 1.04% on ``VGND``, with
-115.2 mW for the whole block at the activity of the bench's sustained
-workload.
+2% in the top's grid, with 8 mW in each SRAM. On the routed block of r23
+sign-off's static analysis, fed at those ten points, read 1.065% on ``VPWR``
+and 1.018% on ``VGND`` at the top, and the two levels added gave 1.088% on
+``VPWR`` and 1.035% on ``VGND``, with 115.5 mW for the whole block at the
+activity of the bench's sustained workload.
 
 Clock
 =====
@@ -134,10 +134,10 @@ the partitions' insertion delay. ``ring_clk`` enters on the left edge and has
 a tree of its own. The neighbouring segments rely on the insertion delay,
 because the chain and ring ports are timed against the clock at the port
 flops. The figures below are from flat timing of the routed databases of
-r17, late, with 5% derate, over every flip-flop and SRAM clock pin. The
+r23, late, with 5% derate, over every flip-flop and SRAM clock pin. The
 typical corner was not measured.
 
-.. list-table:: Flat clock arrival, r17, in ns
+.. list-table:: Flat clock arrival, r23, in ns
    :header-rows: 1
    :widths: 16 22 12 14 14 12
 
@@ -149,31 +149,34 @@ typical corner was not measured.
      - Skew
    * - ``clk``
      - ss, 1.60 V, 100 C
-     - 23,588
-     - 4.850
-     - 4.614
-     - 0.722
+     - 23,590
+     - 4.829
+     - 4.623
+     - 0.801
    * - ``clk``
      - ff, 1.95 V, -40 C
-     - 23,588
-     - 1.780
+     - 23,590
+     - 1.771
      - 1.697
-     - 0.270
+     - 0.285
    * - ``ring_clk``
      - ss
-     - 300
-     - 4.589
-     - 4.443
-     - 0.239
+     - 301
+     - 4.871
+     - 4.719
+     - 0.275
    * - ``ring_clk``
      - ff
-     - 300
-     - 1.713
-     - 1.661
-     - 0.094
+     - 301
+     - 1.832
+     - 1.774
+     - 0.112
 
-The skew of ``clk`` at ss is over the 0.7 ns limit on this database. Its
-cause and the flow's fix are in run record r18.
+The skew of ``clk`` at ss is 0.801 ns on this database, over the 0.7 ns
+limit. The ``byp_out`` registers (4.797 ns) and the SRAM write-data registers
+(4.028 ns) stand at the two ends of the top's tree, which alone spans
+0.769 ns, and the latest partition flip-flops see the clock at 4.829 ns.
+Run record r23 gives the cause.
 
 Resets
 ======
@@ -210,7 +213,7 @@ edge.
      - The top's ``clk`` registers
    * - 36
      - ``ring_clk``
-     - 294
+     - 295
      - The ring's registers
 
 Keep-outs
@@ -398,8 +401,8 @@ first line of every text view and netlist.
 ``make handoff_views`` copies the text views (abstract, models, constraints,
 budgets and clock summary) into ``views`` in the repository, with a manifest
 whose first line names the run. The copies there now come from the routed
-databases of r17 (``make signoff`` from a clean clone of commit d4e43ee), on
-which the top is not signed off.
+databases of r23 (``make signoff`` at commit c3118c6), on which the top is
+not signed off.
 
 Timing the block from its model
 ===============================
@@ -415,11 +418,11 @@ The block's port budgets count from the clock arrival at a reference register,
 which ``revati_rdo_budgets.txt`` names for each clock. To time the model
 against them, add that register's arrival to every input delay and subtract it
 from every output delay, using the late arrival for setup and the early one for
-hold. The arrivals below come from flat timing of the r17 databases by ``make
+hold. The arrivals below come from flat timing of the r23 databases by ``make
 handoff_check``. The flat clock reports give the late arrival at the same
-registers from an extraction of their own, within 5 ps of these.
+registers from an extraction of their own, 13 to 17 ps below these.
 
-.. list-table:: Clock arrival at the reference registers, r17, in ns
+.. list-table:: Clock arrival at the reference registers, r23, in ns
    :header-rows: 1
    :widths: 14 38 12 12 12 12
 
@@ -430,26 +433,26 @@ registers from an extraction of their own, within 5 ps of these.
      - ff, late
      - ff, early
    * - ``clk``
-     - ``u_bin_writer2.input_valid$_DFF_PN0_``
-     - 4.420
-     - 3.999
-     - 1.641
-     - 1.485
+     - ``u_config_regs.captured_config[38]$_DFFE_PP_``
+     - 4.425
+     - 4.003
+     - 1.661
+     - 1.503
    * - ``ring_clk``
-     - ``u_config_ring.stages[142]$_DFFE_PN0P_``
-     - 4.450
-     - 4.026
-     - 1.669
-     - 1.510
+     - ``u_config_ring.stages[133]$_DFFE_PN0P_``
+     - 4.731
+     - 4.280
+     - 1.784
+     - 1.614
 
 A model reads more slack than flat timing in two ways. It keeps no on-chip
 variation inside the block, because the model writer sets the derates aside,
 and your own derates reach its clock-to-output arcs but not its setup and hold
 checks. It also takes the longest path from the clock to each output for hold
 as well as for setup. The table gives the model's slack less flat timing's for
-each port group in the r17 run, at the corner where each check binds.
+each port group in the r23 run, at the corner where each check binds.
 
-.. list-table:: Model against flat timing, r17, in ns
+.. list-table:: Model against flat timing, r23, in ns
    :header-rows: 1
    :widths: 46 27 27
 
@@ -457,39 +460,39 @@ each port group in the r17 run, at the corner where each check binds.
      - Setup, ss
      - Hold, ff
    * - ``chain_in_*``, ``byp_in_*``
-     - 0.180 to 0.205
-     - 0.121 to 0.131
+     - 0.200 to 0.267
+     - 0.135 to 0.161
    * - ``chain_out_*``, ``byp_out_*``
-     - 0.123 to 0.124
+     - 0.124
      - -0.028
    * - ``col_valid``, ``col_addr``
-     - 0.090 to 0.308
-     - 0.145 to 0.164
+     - 0.092 to 0.308
+     - 0.145 to 0.165
    * - ``col_ready``
      - 0.177 to 0.195
-     - 0.570 to 1.243
+     - 0.560 to 1.252
    * - ``ring_in_data``, ``ring_byp_in_data``
-     - 0.174 to 0.281
-     - 0.129 to 0.170
+     - 0.204 to 0.311
+     - 0.134 to 0.175
    * - ``ring_in_shift``, ``ring_in_update``, ``ring_byp_in_shift``,
        ``ring_byp_in_update``, ``ring_byp_in_select``
-     - 0.541 to 0.579
-     - 0.118 to 0.204
+     - 0.595 to 0.626
+     - 0.125 to 0.212
    * - ``ring_out_*``, ``ring_byp_out_*``
-     - 0.136 to 0.137
-     - -0.031
+     - 0.122
+     - -0.030
    * - ``scan_in``
-     - 0.130 to 0.188
-     - 0.112 to 0.169
+     - 0.123 to 0.187
+     - 0.106 to 0.172
    * - ``scan_out``
-     - 0.123 to 0.196
+     - 0.122 to 0.196
      - -0.046 to -0.028
 
 The ring's shift, update and select inputs cross the block on long repeater
 chains, and the on-chip variation that the model leaves out grows with the
 path, so theirs is the widest setup difference.
 ``col_ready``'s shortest and longest paths from the clock differ by up to
-1.24 ns at ff, and the model gives its hold the longest. Time those ports
+1.25 ns at ff, and the model gives its hold the longest. Time those ports
 flat with the hand-off netlist and parasitics if their margin at the chip
 level is smaller than these figures.
 
@@ -542,14 +545,13 @@ Partition budgets
 The partition is closed against the input and output delays below, measured
 like the block's from the clock arrival at a reference register of its own. Its
 drivers and loads are given in Drivers and loads. The last three columns come
-from flat timing of the r17 databases (``make signoff`` from a clean clone of
-commit d4e43ee) by ``make handoff_check``, as the worst of the four
-instances. The top's side is the time that the top's part of the worst setup
+from flat timing of the r23 databases (``make signoff`` at commit c3118c6) by
+``make handoff_check``, as the worst of the four instances. The top's side is the time that the top's part of the worst setup
 path at ss takes, from the reference register's clock arrival to an input
 pin, or from an output pin to the next edge less the setup uncertainty, so you
 can hold it against the delay.
 
-.. list-table:: Partition port delays and flat timing, r17, in ns
+.. list-table:: Partition port delays and flat timing, r23, in ns
    :header-rows: 1
    :widths: 16 10 38 12 12 12
 
@@ -570,71 +572,71 @@ can hold it against the delay.
      - The top's synchronized ``clk`` reset, a register output on a buffer
        tree over the four partitions, which arrived up to 7.0 ns after the
        mean clock at global route (run record r14)
-     - 4.119
-     - 6.478
-     - 1.307
+     - 5.158
+     - 5.444
+     - 1.460
    * - ``ts[10:0]``
      - 5.0 in
      - The timebase register in the middle gap, through the write strip to
        the partition's bottom edge, up to 4.5 ns at global route (r14)
-     - 3.734
-     - 1.554
-     - 0.542
+     - 4.104
+     - 1.187
+     - 0.559
    * - ``col_mask[31:0]``
      - 3.0 in
      - The configuration registers beside each bin writer in the write strip
-     - 0.799
-     - 3.851
-     - 0.236
+     - 1.287
+     - 3.688
+     - 0.255
    * - ``col_valid[31:0]``
      - 5.5 in
      - The top's 4.7 ns port budget plus the column-port buffer and wire
-     - 4.979
-     - 3.233
-     - 0.126
+     - 4.941
+     - 3.269
+     - 0.157
    * - ``col_addr[447:0]``
      - 5.5 in
      - As ``col_valid``
-     - 4.800
-     - 1.507
-     - 0.252
+     - 4.761
+     - 1.535
+     - 0.283
    * - ``col_ready[31:0]``
      - 5.5 out
      - The top's 4.7 ns port budget plus the column-port buffer and wire
-     - 5.476
-     - 1.361
-     - 0.624
+     - 5.468
+     - 1.370
+     - 0.569
    * - ``hit_valid``
      - 2.5 out
      - The wire down to the bin writer's input register in the write strip
-     - 9.590
-     - 2.273
-     - 0.352
+     - 11.008
+     - 0.843
+     - 0.364
    * - ``hit_word[31:0]``
      - 2.5 out
      - As ``hit_valid``
-     - 2.424
-     - 9.700
-     - 0.084
+     - 2.221
+     - 9.742
+     - 0.117
    * - ``hit_bin[2:0]``
      - 2.5 out
      - As ``hit_valid``
-     - 1.366
-     - 10.611
-     - 0.081
+     - 2.114
+     - 9.872
+     - 0.167
    * - ``scan_in[7:0]``
      - 7.333 in
      - 55% of the period, for the chain's wire from the top's scan ports at
        the bottom edge
-     - 7.829
-     - 2.421
-     - 0.375
+     - 8.139
+     - 2.392
+     - 0.404
    * - ``scan_out[7:0]``
      - 7.333 out
      - As ``scan_in``
-     - 9.001
-     - 2.667
-     - 0.547
+     - 9.085
+     - 2.572
+     - 0.525
    * - ``scan_en``
      - none
      - Held by case analysis in both modes
@@ -644,11 +646,11 @@ can hold it against the delay.
 
 Three groups take more on the top's side than their delay, all with positive
 slack in flat timing. ``hit_valid`` also feeds the merge's count of held words
-in the middle gap, a path that takes 9.6 ns on the top's side. The 2.5 ns was
-meant for the wire to the bin writer, and because the partition's side is a
-register output, flat timing still leaves 2.27 ns. ``scan_in`` and
+in the middle gap, a path that takes 11.0 ns on the top's side. The 2.5 ns
+was meant for the wire to the bin writer, and because the partition's side is
+a register output, flat timing still leaves 0.84 ns. ``scan_in`` and
 ``scan_out`` run from and to the top's scan ports at the bottom edge and take
-7.8 and 9.0 ns of their 7.333 ns, with 2.4 and 2.7 ns left at the functional
+8.1 and 9.1 ns of their 7.333 ns, with 2.4 and 2.6 ns left at the functional
 period. In the shift mode their period is 40 ns.
 
 This flat timing reads the block's constraints as the hand-off writes them,
