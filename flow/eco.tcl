@@ -11,9 +11,6 @@ set_dont_use $::env(DONT_USE_CELLS)
 if { $::env(REPAIR_DONT_USE_CELLS) ne "" } {
   set_dont_use $::env(REPAIR_DONT_USE_CELLS)
 }
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
 source scripts/parasitics.tcl
 source flow/route_retry.tcl
 
@@ -30,6 +27,15 @@ proc read_wires { input } {
   }
 }
 read_wires $input
+
+# Read the constraints on the extracted wires
+# The port budgets count from the register whose clock arrival is nearest the
+# mean, chosen when the constraints are read. Read before the wires, the
+# choice fell on a register 0.2 ns later than sign-off's, and the repair read
+# +0.121 ns on an output that sign-off failed at -0.096 ns (runs/r23).
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
 set reports $::env(REPORTS_DIR)
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
