@@ -487,3 +487,13 @@ first column. Slack figures are in ns at the slow corner for setup and the fast 
      - 102 (top)
      - 0 (top)
      - partition 254,170; top 204,006
+   * - r23_reset_mends_full_run.rst (r24 section)
+     - 6ca0696 (make signoff in r23's clone; routed repair stage and everything after it rebuilt)
+     - revati_rdo
+     - top sign-off: every check passes but electrical (73 slew pins) and the two open goals; slack failed only on a pending row that r24 no longer needs, since removed
+     - top +0.030 (output port), +0.268 internal
+     - top 0
+     - top +0.102
+     - 102 (top)
+     - 0 (top)
+     - top 204,020

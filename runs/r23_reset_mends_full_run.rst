@@ -197,3 +197,46 @@ The partition's sign-off ran again at c3118c6 beside the top's build; its
 earlier run at 4a71a20 gave the same figures. The sizing step of c3118c6
 was tried on one round of a copy before the run, and not on any other
 database. The output miss and the slew pins are open.
+
+r24: constraints read on the extracted wires
+--------------------------------------------
+
+The flow's output budget reference came from the clock arrivals at the
+moment the repair session read its constraints, before its extracted wires.
+Read on the extracted wires, the same database gives the flow -0.096 ns on
+``byp_out_data[25]``, as sign-off does, and the reference register becomes
+sign-off's ``u_config_regs.captured_config[38]`` (4.425 ns at ss). Commit
+6ca0696 reads the constraints after the wires in every routed repair round,
+and ``make signoff`` ran again in the same clone at 6ca0696 (r24), which
+rebuilt the routed repair stage and everything after it.
+
+.. code-block:: text
+
+   eco: round 1, before: setup -0.097 ns, hold 0.085 ns, -1.24 of the worst slew ...
+   [INFO RSZ-0094] Found 1 endpoints with setup violations.
+   final |  0 |  2 |  0 | ... |  0.032 | ... | byp_out_data[25]     (two instances sized up)
+   eco: round 2, after: setup 0.037 ns, hold 0.101 ns, -0.76 of the worst slew ...
+   eco: round 4, after: setup 0.034 ns, hold 0.102 ns, -0.39 of the worst slew ...
+
+Round 2's route began at 2,468 violations and converged in 20 passes (42
+minutes), round 4 sized up 12 drivers and converged in 10 passes.
+
+.. code-block:: text
+
+   SIGNOFF FAIL revati_rdo (not signed off): 26 passed; failed: slack; open: electrical, goals
+     fail pending/output_setup/func/ss_100C_1v60: nothing fails under the pending row ...: remove the row
+     fail slew/func/ss_100C_1v60: 73 pins over; worst antenna_buffer34208/A 0.6957 ns   [pending]
+     fail slew/shift/ss_100C_1v60: 73 pins over                                         [pending]
+
+The slack check failed only on the pending row of the output path, which
+r24 meets, and the row is removed. Every slack item passes: setup +0.268 ns
+on internal paths and +0.030 ns on ``byp_out_data[25]`` at ss, hold +0.102
+ns at ff. The other figures of the table above hold for r24 within 1%
+(cell area 204,020 um2, wire length 1,493,700 um, power 115.5 mW, IR drop
+1.065% and 1.018%). The hand-off views in ``views/`` are those of r23's
+databases and were not built again from r24's.
+
+With the row removed, ``signoff run --only slack,electrical`` on the r24
+databases reads slack PASS and electrical open on the two pending slew rows.
+The own checks of r24 had not finished when this record was written, so the
+flat timing, clock skew and utilization figures above are r23's.

@@ -21,16 +21,16 @@ revati_rdo,bench_chain_gbps,2.4001
 revati_rdo,bench_chain_latency_cycles,2
 revati_rdo,bench_cycles,3291
 revati_rdo,bench_local_latency_cycles,2
-revati_rdo,cell_area_um2,204006
+revati_rdo,cell_area_um2,204023
 revati_rdo,core_area_um2,4.49813e+06
 revati_rdo,die_area_um2,4.51812e+06
 revati_rdo,excepted_endpoints,560
 revati_rdo,exceptions,10
-revati_rdo,hold_slack_ns,0.100275
+revati_rdo,hold_slack_ns,0.101849
 revati_rdo,max_delays_ns,18.333
 revati_rdo,period_ns,13.333
-revati_rdo,power_mw,115.532
-revati_rdo,setup_slack_ns,-0.096128
+revati_rdo,power_mw,115.533
+revati_rdo,setup_slack_ns,0.030484
 revati_rdo,synth_cells,12584
 revati_rdo,timed_endpoints,15085
-revati_rdo,wire_length_um,1.49441e+06
+revati_rdo,wire_length_um,1.49375e+06

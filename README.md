@@ -19,20 +19,22 @@ The specification is in `doc/` (start with `doc/interface.rst` and `doc/plan.rst
 ## Status
 
 The design is **not signed off**, and release 1.0 is not yet marked. The figures below come from r23, one
-`make signoff` at commit c3118c6 with both levels built, signed off and checked in one clone, unless a row
-names another run. A figure marked *estimate* rests on the SRAM's typical-only timing view, which the kit
-gives for every corner (derated by 10% each way). The partition signs off. The top passes 26 of sign-off's
-checks, among them drc, lvs, antenna, routing, ir, clocks and hold, and fails on one output path
-(`byp_out_data[25]`, -0.096 ns at ss) and on 75 pins over the slew limit at ss; its die area and burst
-goals are open after three attempts and by the bin size. These items, with their causes, are in
-`signoff/pending`, and the run record gives the details.
+`make signoff` at commit c3118c6 with both levels built, signed off and checked in one clone, and from r24,
+the same clone at 6ca0696, which rebuilt the top's routed repair stage and everything after it. A row
+names its run. A figure marked *estimate* rests on the SRAM's typical-only timing view, which the kit gives
+for every corner (derated by 10% each way). The partition signs off. On the top of r24 every sign-off check
+passes, drc, lvs, antenna, routing, ir, clocks, setup and hold among them, except electrical (73 pins over
+the slew limit at ss) and the die area and burst goals, which are open after three attempts and by the bin
+size. r24's verdict read FAIL only because of a pending row for the output path that r23 missed and r24
+meets, since removed. These items, with their causes, are in `signoff/pending`, and the run record gives
+the details.
 
 | Target (specification) | Limit | Measured | Source | Status |
 |---|---|---|---|---|
 | Sign-off, partition `rdo_quadrant` | SIGNOFF PASS | SIGNOFF PASS, 27 checks (setup +0.427 ns, hold +0.079 ns), the same figures as in r17 to r22 | `make signoff`, [r23](runs/r23_reset_mends_full_run.rst) | closed |
-| Sign-off, top `revati_rdo` | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passed; failed slack (one output path) and electrical (75 slew pins in `func` and `shift` at ss); open goals (die area, burst) | `make signoff`, [r23](runs/r23_reset_mends_full_run.rst) | open |
-| Setup at ss, 1.60 V, 100 C, 5% OCV, 13.333 ns | slack >= 0 | partition +0.427 ns; top *estimate* +0.196 ns on internal paths and -0.096 ns on output `byp_out_data[25]` (1 of 260 output endpoints), extracted | sign-off, [r23](runs/r23_reset_mends_full_run.rst) | met in the partition; top missed on one output |
-| Hold at the fast corner | slack >= 0 | partition +0.079 ns; top *estimate* +0.100 ns | sign-off, [r23](runs/r23_reset_mends_full_run.rst) | met in the partition; top met as an *estimate* |
+| Sign-off, top `revati_rdo` | SIGNOFF PASS | r24: 27 checks pass with the stale output row removed; open electrical (73 slew pins in `func` and `shift` at ss, worst 0.696 ns) and goals (die area, burst). r23: FAIL on one output path (-0.096 ns) and 75 slew pins | `make signoff`, [r23, r24](runs/r23_reset_mends_full_run.rst) | open |
+| Setup at ss, 1.60 V, 100 C, 5% OCV, 13.333 ns | slack >= 0 | partition +0.427 ns; top *estimate* +0.268 ns on internal paths and +0.030 ns on output `byp_out_data[25]` (r24; r23: -0.096 ns there), extracted | sign-off, [r23, r24](runs/r23_reset_mends_full_run.rst) | met in the partition; top met as an *estimate* |
+| Hold at the fast corner | slack >= 0 | partition +0.079 ns; top *estimate* +0.102 ns (r24) | sign-off, [r23, r24](runs/r23_reset_mends_full_run.rst) | met in the partition; top met as an *estimate* |
 | Flat timing through both levels | slack >= 0 | *estimate*: `func` setup +0.108 ns at ss (`byp_out_data[25]`), hold +0.086 ns at ff; `shift` +7.613 and +0.086 ns. SRAM read path from `dout1` (changes after the falling edge of `clk1`, registered at the next rising edge) on its own: setup +5.420 ns at ss, hold +6.589 ns | `scripts/own_flat_timing.tcl`, [r23](runs/r23_reset_mends_full_run.rst) | met as an *estimate* |
 | Chain throughput | 2.4 Gb/s | 2.4001 Gb/s | bench `+test=workload`, [r23](runs/r23_reset_mends_full_run.rst) | closed |
 | Chain latency | 4 cycles | 4 (2 without bypass) | bench, largest over all runs | closed |
