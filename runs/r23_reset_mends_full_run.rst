@@ -194,7 +194,8 @@ Not run or not checked
 ----------------------
 
 The partition's sign-off ran again at c3118c6 beside the top's build; its
-earlier run at 4a71a20 gave the same figures. The sizing step of c3118c6
+earlier run at 4a71a20 gave the same figures. ``signoff run --release`` on
+the partition's databases at c3118c6 read SIGNOFF PASS with 28 checks. The sizing step of c3118c6
 was tried on one round of a copy before the run, and not on any other
 database. The output miss and the slew pins are open.
 

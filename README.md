@@ -31,7 +31,7 @@ the details.
 
 | Target (specification) | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Sign-off, partition `rdo_quadrant` | SIGNOFF PASS | SIGNOFF PASS, 27 checks (setup +0.427 ns, hold +0.079 ns), the same figures as in r17 to r22 | `make signoff`, [r23](runs/r23_reset_mends_full_run.rst) | closed |
+| Sign-off, partition `rdo_quadrant` | SIGNOFF PASS | SIGNOFF PASS, 27 checks (setup +0.427 ns, hold +0.079 ns), the same figures as in r17 to r22, and `signoff run --release` PASS with 28 checks on the same databases | `make signoff`, [r23](runs/r23_reset_mends_full_run.rst) | closed |
 | Sign-off, top `revati_rdo` | SIGNOFF PASS | r24: 27 checks pass with the stale output row removed; open electrical (73 slew pins in `func` and `shift` at ss, worst 0.696 ns) and goals (die area, burst). r23: FAIL on one output path (-0.096 ns) and 75 slew pins | `make signoff`, [r23, r24](runs/r23_reset_mends_full_run.rst) | open |
 | Setup at ss, 1.60 V, 100 C, 5% OCV, 13.333 ns | slack >= 0 | partition +0.427 ns; top *estimate* +0.268 ns on internal paths and +0.030 ns on output `byp_out_data[25]` (r24; r23: -0.096 ns there), extracted | sign-off, [r23, r24](runs/r23_reset_mends_full_run.rst) | met in the partition; top met as an *estimate* |
 | Hold at the fast corner | slack >= 0 | partition +0.079 ns; top *estimate* +0.102 ns (r24) | sign-off, [r23, r24](runs/r23_reset_mends_full_run.rst) | met in the partition; top met as an *estimate* |
