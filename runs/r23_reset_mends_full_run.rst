@@ -239,5 +239,8 @@ databases and were not built again from r24's.
 
 With the row removed, ``signoff run --only slack,electrical`` on the r24
 databases reads slack PASS and electrical open on the two pending slew rows.
-The own checks of r24 had not finished when this record was written, so the
-flat timing, clock skew and utilization figures above are r23's.
+The own checks of r24 give the same picture as r23's: flat setup +0.233 ns
+at ss (``byp_out_data[25]``) and hold +0.086 ns at ff, SRAM read path +5.420
+ns and +6.587 ns, flat ``clk`` skew 0.801 ns at ss (0.775 ns over the top's
+own registers), free-area utilization 19.6% and the middle gap at 61.7%, IR
+drop of both levels 1.088% and 1.035%, and every scan chain flushes.
