@@ -29,6 +29,7 @@ module rdo_merge #(
     input [3:0] dropped,
     input [43:0] closing_count,
     input [27:0] closing_written,
+    input bin_boundary,
     output bin_clear,
     output reg flush,
     output [3:0] reader_pop,
@@ -87,6 +88,14 @@ reg [12:0] closing_total;
 reg [8:0] closing_words;
 reg [8:0] frame_words;
 reg [8:0] flush_left;
+reg closing_landing;
+reg [12:0] closing_landed;
+reg [12:0] waiting_0;
+reg [12:0] waiting_1;
+reg [12:0] waiting_2;
+reg [12:0] waiting_3;
+reg [3:0] waiting_valid;
+reg [14:0] waiting_total;
 
 wire upstream_valid;
 wire [3:0] upstream_type;
@@ -109,7 +118,14 @@ wire pass_direct;
 wire pass_bypass;
 wire add_direct;
 wire add_bypass;
-wire [8:0] words_waiting;
+wire [14:0] words_waiting;
+wire [14:0] words_kept;
+wire [12:0] waiting_0_next;
+wire [12:0] waiting_1_next;
+wire [12:0] waiting_2_next;
+wire [12:0] waiting_3_next;
+wire [3:0] waiting_valid_next;
+wire [3:0] waiting_aged;
 wire [16:0] drop_passed;
 wire [15:0] drop_offered;
 wire [15:0] direct_count;
@@ -184,13 +200,14 @@ assign emit_local = emitting & ~upstream_live;
 assign advance = emit_local | local_start;
 assign pass = upstream_header | (upstream_live & locked & ~trailer_due);
 
-// Keep the words of a closed bin out of a late trailer
-// Once the slot of the awaited frame has ended, the drop count also holds the words
-// of the next bin, which wait for their own header. A trailer that passes then
-// carries the count without them, and they stay in it.
-assign words_waiting = frame_open ? 9'd0 : frame_words;
-assign drop_passed = {1'b0, drop_count} - {8'd0, words_waiting};
+// Keep the words of later bins out of a late trailer
+// The drop count takes each closing bin's whole count. Those of bins closed since the
+// frame started belong to later frames and wait for their own headers, until the bin
+// opens again. A trailer that passes carries the count without them, and they stay in it.
+assign words_waiting = frame_open ? 15'd0 : waiting_total;
+assign drop_passed = {1'b0, drop_count} - {2'd0, words_waiting};
 assign drop_offered = &drop_count ? 16'hffff : drop_passed[15:0];
+assign words_kept = trailer_add ? words_waiting : 15'd0;
 
 // Add this segment's drops to a trailer that passes in place
 // These adders are the one exception to a bare select between the upstream stage and
@@ -457,6 +474,50 @@ always @(posedge clk or negedge rst_n) begin
     end
 end
 
+// Follow the counts of the bins closed since the last frame started
+// An entry is added when its count reaches the drop count, one cycle after the
+// increment. A bin opens again four closings after it closed, so the oldest entry
+// leaves at each bin boundary, and a trailer from the next cycle on counts its words.
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        closing_landing <= 1'b0;
+        closing_landed <= 13'd0;
+    end else begin
+        closing_landing <= closing_next & ~reload;
+        closing_landed <= closing_moved;
+    end
+end
+
+assign waiting_aged = {waiting_valid[3] & ~bin_boundary, waiting_valid[2:0]};
+assign waiting_valid_next = (upstream_header | head_start) ? 4'b0000
+                          : closing_landing ? {waiting_aged[2:0], 1'b1}
+                          : waiting_aged;
+assign waiting_0_next = closing_landing ? closing_landed : waiting_0;
+assign waiting_1_next = closing_landing ? waiting_0 : waiting_1;
+assign waiting_2_next = closing_landing ? waiting_1 : waiting_2;
+assign waiting_3_next = closing_landing ? waiting_2 : waiting_3;
+
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        waiting_0 <= 13'd0;
+        waiting_1 <= 13'd0;
+        waiting_2 <= 13'd0;
+        waiting_3 <= 13'd0;
+        waiting_valid <= 4'b0000;
+        waiting_total <= 15'd0;
+    end else begin
+        waiting_0 <= waiting_0_next;
+        waiting_1 <= waiting_1_next;
+        waiting_2 <= waiting_2_next;
+        waiting_3 <= waiting_3_next;
+        waiting_valid <= waiting_valid_next;
+        waiting_total <= ({15{waiting_valid_next[0]}} & {2'b00, waiting_0_next})
+                       + ({15{waiting_valid_next[1]}} & {2'b00, waiting_1_next})
+                       + ({15{waiting_valid_next[2]}} & {2'b00, waiting_2_next})
+                       + ({15{waiting_valid_next[3]}} & {2'b00, waiting_3_next});
+    end
+end
+
 // Track every word that is held but not yet counted
 // Words enter with the partitions' hit words and leave through the increment.
 // A reload moves them all into the count at once.
@@ -491,7 +552,7 @@ always @(posedge clk or negedge rst_n) begin
     end else if (reload) begin
         drop_count <= drop_emptied;
     end else if (trailer_sent) begin
-        drop_count <= {2'b00, drop_increment} + {7'd0, words_waiting};
+        drop_count <= {2'b00, drop_increment} + {1'b0, words_kept};
     end else if (local_cut) begin
         drop_count <= drop_kept_cut;
     end else begin

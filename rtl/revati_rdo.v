@@ -432,6 +432,7 @@ rdo_merge #(
     .dropped(dropped),
     .closing_count(closing_count),
     .closing_written(closing_written),
+    .bin_boundary(write_boundary),
     .bin_clear(bin_clear),
     .flush(flush),
     .reader_pop(reader_pop),
