@@ -168,6 +168,19 @@ proc stronger_master { master_name } {
 # the last route broke, since the finish stage fails on any antenna left.
 lassign [measure "round $::env(ECO_ROUND), before"] setup hold slew_left capacitance_left
 set timing_met [expr { $setup >= 0 && $hold >= 0 && $slew_left >= 0 && $capacitance_left >= 0 }]
+
+# Rebalance the clock in the first round that repairs timing, where the level
+# asks for it, and mark the database that has it
+# A round that repairs only antennas skips the timing branch. Tied to round 1,
+# the balance was left out of r23 and r24, whose first round found an antenna,
+# and the flat skew of clk at ss rose from 0.451 to 0.801 ns (runs/r25).
+set clock_due [expr { $::env(ECO_CLOCK_TCL) ne ""
+  && [odb::dbStringProperty_find $block eco_clock_balance] eq "NULL" }]
+if { $clock_due && $::env(ECO_ROUND) > $::env(ECO_ROUNDS) } {
+  utl::warn FLW 61 "The routed clock balance found no timing round to run in"
+  set clock_due 0
+}
+set timing_met [expr { $timing_met && !$clock_due }]
 set antennas_only [expr { $::env(ECO_ROUND) > $::env(ECO_ROUNDS) }]
 set antennas [check_antennas]
 puts "eco: round $::env(ECO_ROUND) starts with $antennas antenna nets"
@@ -239,12 +252,12 @@ if { $antennas > 0 } {
     read_wires $input
   }
 
-  # Rebalance the clock in the first round, where the level asks for it,
-  # and estimate the wires again, since the repair refuses to start while
-  # nets that the new buffers changed have no estimate (EST-0104)
-  if { $::env(ECO_ROUND) == 1 && $::env(ECO_CLOCK_TCL) ne "" } {
+  # Estimate the wires again after the clock balance, since the repair refuses
+  # to start while nets that the new buffers changed have no estimate (EST-0104)
+  if { $clock_due } {
     source $::env(ECO_CLOCK_TCL)
     read_wires $input
+    odb::dbStringProperty_create $block eco_clock_balance "round $::env(ECO_ROUND)"
   }
 
   # Free the antenna buffers for the slew and capacitance repair, which stops

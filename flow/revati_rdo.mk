@@ -162,8 +162,10 @@ export ANTENNA_RATIO_MARGIN = 0
 export DETAIL_ROUTE_ITERATIONS = 64
 export ANTENNA_ROUTE_ROUNDS = 3
 # Each routed repair round repairs either the antennas that the last route
-# left or, with none left, timing, so rounds come in pairs
-export ECO_ROUNDS = 4
+# left or, with none left, timing, so rounds come in pairs. In r24 two of the
+# four rounds sized up slew drivers, and the worst slew still fell from 1.24
+# to 0.76 and then 0.39 of its limit over (runs/r23).
+export ECO_ROUNDS = 6
 # Rounds after those that repair only the antennas that the last route broke.
 # The fourth round of a copy of r22 was a timing round, and its route left
 # three antenna nets, which stopped the finish stage (runs/r22).

@@ -279,10 +279,14 @@ proc place_buffer { buffer x y } {
 
 # Estimate the wires again and update the timing
 # After buffers move, the timer keeps some of the old delays until a full
-# update. On a routed design the extracted wires stay, and a new net counts
-# only its pins.
+# update. On a routed design the level's reader gives every net its placement
+# estimate and then the extracted wires of the nets that they cover. A net
+# whose loads change loses its extracted wires in the timer, and the loads
+# left on it then saw the clock up to 0.4 ns early (runs/r25).
 proc update_clock_estimates { } {
-  if { ![info exists ::clock_wires_extracted] } {
+  if { [info exists ::clock_wires_reader] } {
+    {*}$::clock_wires_reader
+  } else {
     estimate_parasitics -placement
   }
   sta::find_timing -full_update
