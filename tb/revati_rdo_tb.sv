@@ -2721,7 +2721,7 @@ module revati_rdo_tb;
     $display("INFO abandoned requests: %0d applied whole, %0d kept the configuration in use", applied_whole, applied_none);
   endtask
 
-  // Configuration in use through rst_n alone, through rst_n after ring_rst_n, and cleared by both resets, then a late trailer
+  // Configuration in use through rst_n alone, through rst_n after ring_rst_n, and cleared by both resets, then late trailers
   task automatic test_reset_bypass();
     int lock_edge;
     int relock_edge;
@@ -2880,7 +2880,7 @@ module revati_rdo_tb;
     wait_until(relock_edge + SLOT + 4);
     $display("INFO power-up checked, %0d errors so far", error_count);
 
-    // Continue on the same upstream with a late trailer
+    // Continue on the same upstream with late trailers
     check_late_trailer(relock_edge + 2 * SLOT, serial);
   endtask
 
@@ -2984,68 +2984,135 @@ module revati_rdo_tb;
     wait_cycles(8);
   endtask
 
-  // Awaited trailer after the slot of its frame, with the next header late from then on
-  // It runs on the upstream that is already locked, from lock_edge, a cycle some way ahead in which a header leaves chain_out.
-  task automatic check_late_trailer(int lock_edge, int serial);
+  // One awaited trailer after the slot of its frame, with the header after it late from then on
+  // Header F leaves at start + 4 slots with no trailer, and frames F+1 to F+late-1 are skipped. The trailer of F leaves at
+  // trailer_fine in the slot of frame F+late, whose header follows at fine time 200 with its trailer one cycle later.
+  // Counted is what each frame's trailer adds to the upstream count, or -1 for a frame that sends no trailer.
+  task automatic late_trailer_case(string name, int start, int late, int trailer_fine, int hits[3][4], int planned[3],
+                                   int delivered[3], int counted[3], inout int serial, output int next_start);
     int frame;
-    int next_frame;
+    int late_frame;
     int trailer_out;
     int header_out;
-    int words_first[4] = '{3, 3, 3, 2};
-    int words_next[4] = '{6, 6, 5, 5};
-    int planned[2] = '{11, 22};
-    int delivered[2] = '{0, 22};
-    int counted[2] = '{11, 0};
+    int planned_total;
+    int delivered_total;
+    int counted_total;
+    frame = frame_at(start);
+    late_frame = (frame + late) & 16'hffff;
+    $display("INFO late trailer, %s, frame %0d from cycle %0d", name, frame, start - origin_edge);
 
-    // Print the errors of this part even when the checks before it used up the limit
-    errors_shown = 0;
-    $display("INFO late trailer from cycle %0d", lock_edge - origin_edge);
-    frame = frame_at(lock_edge);
-    next_frame = (frame + 1) & 16'hffff;
+    // Check that the case starts at a slot boundary with the bins of its frames empty
+    if (fine_at(start) != 0)
+      fail($sformatf("bench: %s starts at fine time %0d", name, fine_at(start)));
+    for (int index = 0; index <= late; index++)
+      for (int quadrant = 0; quadrant < 4; quadrant++)
+        if (bin_count[bin_slot(quadrant, frame + index)] != 0 || bin_full[bin_slot(quadrant, frame + index)] != 0)
+          fail($sformatf("bench: %s starts with words in the bin of frame %0d, quadrant %0d", name, (frame + index) & 16'hffff,
+                         quadrant));
 
-    // Offer 11 hits for frame F and 22 for frame F+1, each in a window of its own
-    offer_counts(lock_edge + 10, words_first, serial);
-    offer_counts(lock_edge + SLOT + 10, words_next, serial);
+    // Offer the hits of each frame, each in a window of its own
+    for (int index = 0; index <= late; index++)
+      offer_counts(start + index * SLOT + 10, hits[index], serial);
 
-    // Send header F on time with no trailer, and its trailer at fine time 88 of the next slot
-    trailer_out = lock_edge + 5 * SLOT + 88;
-    header_out = lock_edge + 5 * SLOT + 200;
+    // Send header F on time with no trailer, skip the frames before the late one, and send trailer F in its slot
+    trailer_out = start + (4 + late) * SLOT + trailer_fine;
+    header_out = start + (4 + late) * SLOT + 200;
     override_no_trailer[frame] = 1'b1;
+    for (int index = 1; index < late; index++)
+      override_skip[(frame + index) & 16'hffff] = 1'b1;
     chain_schedule[trailer_out - CHAIN_LATENCY] = {TRAILER, 16'h0, 16'(frame)};
 
-    // Delay header F+1 to fine time 200 with its trailer right after it, and keep every later frame as late
-    override_delay[next_frame] = 200;
-    override_words[next_frame] = 0;
-    override_count[next_frame] = 0;
-    $display("INFO trailer of frame %0d due at cycle %0d, header %0d at cycle %0d", frame, trailer_out - origin_edge, next_frame,
+    // Delay the late header to fine time 200 with its trailer right after it; every later frame stays as late
+    override_delay[late_frame] = 200;
+    override_words[late_frame] = 0;
+    override_count[late_frame] = 0;
+    $display("INFO trailer of frame %0d due at cycle %0d, header %0d at cycle %0d", frame, trailer_out - origin_edge, late_frame,
              header_out - origin_edge);
+    wait_until(header_out + 80);
 
-    wait_until(header_out + 2 * SLOT + 60);
-    up_enable = 1'b0;
-    wait_cycles(8);
-
-    // Check that every word of F and F+1 is delivered or counted, once
-    for (int index = 0; index < 2; index++) begin
+    // Check the words of each frame, delivered and counted
+    planned_total = 0;
+    delivered_total = 0;
+    counted_total = 0;
+    for (int index = 0; index <= late; index++) begin
       int number;
       int sent;
       int dropped;
       number = (frame + index) & 16'hffff;
+      sent = frame_delivered.exists(number) ? frame_delivered[number] : 0;
+      planned_total += planned[index];
+      delivered_total += sent;
+      if (counted[index] < 0) begin
+        $display("INFO frame %0d: %0d words, %0d delivered, no trailer of its own", number, planned[index], sent);
+        if (frame_counted.exists(number))
+          fail($sformatf("the trailer of skipped frame %0d left chain_out", number));
+        if (sent != delivered[index])
+          fail($sformatf("skipped frame %0d: %0d words delivered, expected %0d", number, sent, delivered[index]));
+        continue;
+      end
       if (!frame_expected.exists(number) || !frame_counted.exists(number)) begin
         fail($sformatf("the trailer of frame %0d never left chain_out", number));
         continue;
       end
-      sent = frame_delivered[number];
       dropped = frame_counted[number];
+      counted_total += dropped;
       $display("INFO frame %0d: %0d words, %0d delivered, %0d counted", number, frame_expected[number], sent, dropped);
       if (frame_expected[number] != planned[index])
         fail($sformatf("bench: frame %0d holds %0d words, planned %0d", number, frame_expected[number], planned[index]));
       if (sent != delivered[index] || dropped != counted[index])
         fail($sformatf("frame %0d: %0d words delivered and %0d counted, expected %0d and %0d", number, sent, dropped, delivered[index],
                        counted[index]));
-      if (sent + dropped != frame_expected[number])
-        fail($sformatf("frame %0d: %0d words delivered and %0d counted, but %0d were taken", number, sent, dropped,
-                       frame_expected[number]));
     end
+
+    // Check that every word of the case is delivered or counted, once
+    if (delivered_total + counted_total != planned_total)
+      fail($sformatf("%s: %0d words delivered and %0d counted, but %0d were taken", name, delivered_total, counted_total,
+                     planned_total));
+    $display("INFO late trailer, %s, checked, %0d errors so far", name, error_count);
+    next_start = header_out + SLOT;
+  endtask
+
+  // Awaited trailers after the slot of their frame
+  // They run on the upstream that is already locked, from first_edge, a cycle some way ahead in which a header leaves
+  // chain_out. Each case ends on a late header that moves the slot phase, and the next starts one slot after it.
+  task automatic check_late_trailer(int first_edge, int serial);
+    int start;
+    int hits[3][4];
+    int planned[3];
+    int delivered[3];
+    int counted[3];
+
+    // Print the errors of this part even when the checks before it used up the limit
+    errors_shown = 0;
+    start = first_edge;
+
+    // Trailer one slot late, 11 words for F and 22 for F+1
+    hits = '{'{3, 3, 3, 2}, '{6, 6, 5, 5}, '{0, 0, 0, 0}};
+    planned = '{11, 22, 0};
+    delivered = '{0, 22, 0};
+    counted = '{11, 0, 0};
+    late_trailer_case("one slot late", start, 1, 88, hits, planned, delivered, counted, serial, start);
+
+    // Trailer one slot late, with 70 hits of F+1 on quadrant 0, 6 of them dropped at the full bin
+    // The full-bin drops of F+1 are counted in trailer F+1, not in the late trailer F.
+    hits = '{'{3, 3, 3, 2}, '{70, 0, 0, 0}, '{0, 0, 0, 0}};
+    planned = '{11, 70, 0};
+    delivered = '{0, 64, 0};
+    counted = '{11, 6, 0};
+    late_trailer_case("full bin behind it", start, 1, 90, hits, planned, delivered, counted, serial, start);
+
+    // Trailer two slots late, across skipped frame F+1, with 11, 22 and 33 words for F to F+2
+    // Header F+2 empties the bin of F+1, so its 22 words are counted in trailer F+2.
+    hits = '{'{3, 3, 3, 2}, '{6, 6, 5, 5}, '{9, 8, 8, 8}};
+    planned = '{11, 22, 33};
+    delivered = '{0, 0, 33};
+    counted = '{11, -1, 22};
+    late_trailer_case("skipped frame behind it", start, 2, 90, hits, planned, delivered, counted, serial, start);
+
+    // Let the frames after the last late header pass
+    wait_until(start + SLOT + 60);
+    up_enable = 1'b0;
+    wait_cycles(8);
   endtask
 
   // Slot overrun and bin overflow counted in the trailer
