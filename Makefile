@@ -68,6 +68,7 @@ export GRT_REPAIR_MARGIN_PCT =
 export ECO_ROUNDS = 2
 export ECO_ANTENNA_ROUNDS = 0
 export ECO_SLEW_UPSIZE =
+export ECO_SLEW_BUFFER =
 export GRT_CRITICAL_NETS_PCT =
 export ANTENNA_BUFFER_RATIO =
 export ANTENNA_BUFFER_CELLS = sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16
@@ -298,7 +299,7 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/stamps/route
 # Timing repair on the extracted routes
 $(BUILD_DIR)/stamps/eco: $(BUILD_DIR)/5_route.odb $(CONSTRAINTS) FORCE
 	@$(STAMP) $@ flow/eco.tcl flow/route_retry.tcl $(OPENROAD_SCRIPTS) $< $(CONSTRAINTS) \
-	  $(call settings,$(COMMON_SETTINGS) $(ROUTE_SETTINGS) ECO_ROUNDS ECO_ANTENNA_ROUNDS ECO_SLEW_UPSIZE) \
+	  $(call settings,$(COMMON_SETTINGS) $(ROUTE_SETTINGS) ECO_ROUNDS ECO_ANTENNA_ROUNDS ECO_SLEW_UPSIZE ECO_SLEW_BUFFER) \
 	  $(call given_settings,GRT_ALLOW_CONGESTION GRT_REPAIR_CONGESTION_ITERATIONS ECO_CONGESTION_ITERATIONS) \
 	  $(if $(ECO_CLOCK_TCL),$(ECO_CLOCK_TCL) $(CTS_LEVEL_TCL) $(LEVEL_SCRIPTS) scripts/fanout_tree.tcl \
 	    $(call settings,ECO_CLOCK_TCL CTS_LEVEL_TCL $(CTS_SETTINGS))) \

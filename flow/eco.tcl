@@ -110,7 +110,10 @@ proc slew_drivers { } {
     if { ![regexp {^\s*(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> inst_name pin_name] } {
       continue
     }
-    set inst [$block findInst [string map {\\ {}} $inst_name]]
+    set inst [$block findInst $inst_name]
+    if { $inst eq "NULL" } {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
     if { $inst eq "NULL" } {
       continue
     }
@@ -161,6 +164,20 @@ proc stronger_master { master_name } {
     return [lindex $candidates end 1]
   }
   return ""
+}
+
+# Tell whether a point lies on a macro, where no buffer can stand
+proc inside_macro { x y } {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    set box [$inst getBBox]
+    if { $x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax] } {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Stop when nothing misses, with the input as the result
@@ -237,18 +254,79 @@ if { $antennas > 0 } {
   # clock buffers are left to the clock tree.
   if { $::env(ECO_SLEW_UPSIZE) eq "1" } {
     set upsized 0
+    set strongest {}
     dict for {inst_name net_name} [slew_drivers] {
       set inst [$block findInst $inst_name]
       set master_name [[$inst getMaster] getName]
-      if { [$inst isDoNotTouch] || [$inst isFixed] || [string match *clk* $master_name] } {
+      if { [$inst isDoNotTouch] || [$inst isFixed] } {
         continue
       }
-      set master [stronger_master $master_name]
+      set master ""
+      if { ![string match *clk* $master_name] } {
+        set master [stronger_master $master_name]
+      }
       if { $master ne "" && [$inst swapMaster $master] } {
         incr upsized
+      } elseif { $master eq "" } {
+        lappend strongest [list $inst $net_name]
       }
     }
     puts "eco: round $::env(ECO_ROUND) sized up $upsized drivers of nets over the slew limit on the extracted wires"
+    read_wires $input
+
+    # Buffer the nets whose drivers are already at their strongest drive
+    # A gate drives its buffer from beside it. A buffer or a flop with a long
+    # wire gets its buffer half way to the middle of its loads. Of r24's 73
+    # slew misses, most were on such nets: complex gates at drive 4 into 100 to
+    # 130 um of wire, the output flops, and repeaters on runs of 300 to 480 um.
+    set buffered 0
+    if { $::env(ECO_SLEW_BUFFER) eq "" } {
+      set strongest {}
+    }
+    foreach entry $strongest {
+      lassign $entry inst net_name
+      set net [$block findNet $net_name]
+      set output ""
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if { [$iterm getInst] eq $inst && [$iterm isOutputSignal] } {
+          set output $iterm
+        } elseif { [$iterm isInputSignal] } {
+          lappend loads $iterm
+        }
+      }
+      if { $output eq "" || ![llength $loads] } {
+        continue
+      }
+      lassign [$output getAvgXY] found x y
+      set master_name [[$inst getMaster] getName]
+      if { [string match *buf* $master_name] || [string match *df* $master_name] } {
+        set load_x 0
+        set load_y 0
+        foreach iterm $loads {
+          lassign [$iterm getAvgXY] found pin_x pin_y
+          set load_x [expr { $load_x + $pin_x }]
+          set load_y [expr { $load_y + $pin_y }]
+        }
+        set middle_x [expr { ($x + $load_x / [llength $loads]) / 2 }]
+        set middle_y [expr { ($y + $load_y / [llength $loads]) / 2 }]
+        if { ![inside_macro $middle_x $middle_y] } {
+          set x $middle_x
+          set y $middle_y
+        }
+      }
+      set dbu [$block getDbUnitsPerMicron]
+      if { [catch {
+        insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -net [get_nets $net_name] \
+          -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+          -buffer_name eco_slew_buffer_$::env(ECO_ROUND)_$buffered -net_name eco_slew_net_$::env(ECO_ROUND)_$buffered
+      } message] } {
+        puts "eco: $net_name not buffered: $message"
+        continue
+      }
+      incr buffered
+    }
+    puts "eco: round $::env(ECO_ROUND) buffered $buffered nets over the slew limit whose drivers are at their strongest"
     read_wires $input
   }
 

@@ -173,8 +173,10 @@ export ECO_ANTENNA_ROUNDS = 2
 # Each timing round sizes up the drivers of the nets that miss their slew
 # limit on the extracted wires, in place of the slew repair on estimates
 export ECO_SLEW_UPSIZE = 1
-# The first routed round balances the register tree again on the extracted
-# wires, with the tree script's window and skew buffers
+# and buffers the nets whose drivers are already at their strongest
+export ECO_SLEW_BUFFER = sky130_fd_sc_hd__buf_8
+# The first routed timing round balances the register tree again on the
+# extracted wires, with the tree script's window and skew buffers
 export ECO_CLOCK_TCL = flow/revati_rdo/eco_clock.tcl
 # The routed repair rounds route the nets that they change with 30
 # congestion iterations and no overflow. With two iterations and overflow

@@ -549,10 +549,13 @@ proc repair_clock_slews { } {
 
 # Delay the branches of a clock's tree whose sinks see the clock early, each
 # by a buffer ahead of the highest buffer whose sinks are all early, until
-# every sink lies within the window of the latest
+# every sink lies within the window of the latest. Early registers on a net
+# that is not early get a buffer of their own.
 # The tree's branches run to strips of different length, which left the
 # top's registers 0.5 ns apart on the main clock, and the ring clock's
-# registers in the two end blocks 0.78 ns apart (runs/r15).
+# registers in the two end blocks 0.78 ns apart (runs/r15). In r25 a write
+# data register shared its leaf net with a repeater to a later branch, and
+# saw the clock 0.6 ns before the other registers.
 proc balance_register_tree { port { prefix skew } } {
   global partition_master
   set master [[ord::get_db] findMaster $::env(CTS_SKEW_BUFFER)]
@@ -596,13 +599,41 @@ proc balance_register_tree { port { prefix skew } } {
       }
       lappend early [$driver getInst]
     }
-    if { ![llength $early] } {
+
+    # Find the early registers on the nets that are not early
+    set early_registers {}
+    dict for {net arrival} $latest {
+      if { $arrival < $bound } {
+        continue
+      }
+      set loads {}
+      foreach load [net_loads $net] {
+        set iterm [lindex $load 0]
+        set inst [$iterm getInst]
+        if { [is_clock_buffer $inst] || [[$inst getMaster] getName] eq $partition_master } {
+          continue
+        }
+        if { [clock_arrival [$inst getName]/[[$iterm getMTerm] getName]] < $bound } {
+          lappend loads $load
+        }
+      }
+      if { [llength $loads] } {
+        lappend early_registers [list $net $loads]
+      }
+    }
+    if { ![llength $early] && ![llength $early_registers] } {
       break
     }
     foreach inst $early {
       set input [$inst findITerm A]
       lassign [$input getAvgXY] found x y
       add_clock_buffer [$input getNet] [list $input] $master $x $y ${port}_${prefix}_$added
+      incr added
+    }
+    foreach entry $early_registers {
+      lassign $entry net loads
+      add_clock_buffer $net [lmap load $loads { lindex $load 0 }] $master {*}[pins_centre $loads] \
+        ${port}_${prefix}_$added
       incr added
     }
   }
