@@ -139,11 +139,11 @@ of 129 cycles from first hit to `hit_valid` under saturation, against 138 allowe
 
 ## RTL freeze
 
-The RTL was frozen at commit 4ce9e5a, which the top's placement reports called for (runs/r09). The one
-change since is 0c16fe2, which mends two defects found by tests at the block's ports: the configuration in
-use after an `rst_n` alone, and the drop count of a late awaited trailer. Every RTL change needs a reason
-from a report, a review finding or a failing test, named in its commit message. CI checks the coverage from
-the freeze on.
+The RTL was frozen at commit 4ce9e5a, which the top's placement reports called for (runs/r09). Two
+changes since mend defects found by tests at the block's ports: 0c16fe2 (the configuration in use after an
+`rst_n` alone, and the drop count of a trailer one slot late) and b5d8d75 (the drop count of a late awaited
+trailer with a full bin or a skipped frame behind it). Every RTL change needs a reason from a report, a
+review finding or a failing test, named in its commit message. CI checks the coverage from the freeze on.
 
 ## Using the repository
 
