@@ -50,14 +50,11 @@ PDN_SETTINGS = TAP_CELL SPINE_WIDTH SPINE_VIA_COLUMNS
 
 # Placement and routing on met1 to met5
 # The density is given outright, because the core's utilization counts the
-# partitions and SRAMs. Legalizing the strips moves cells far along them. At
-# 0.55 the global route overflowed 0 times in r22, 102 in r23 and 589 in the
-# first placement of r25, as the merge grew by 5% in each of the last two,
-# nearly all in the corridor and over SRAM 1 where the chain's buses enter the
-# middle gap, and a clock net there took a 1.2 pF detour (runs/r25).
+# partitions and SRAMs. Legalizing the strips moves cells far along them. A
+# target of 0.50 did not ease the mouth of the middle gap (runs/r25).
 export SIGNAL_LAYERS = met1-met5
 export CLOCK_LAYERS = met3-met5
-export PLACE_DENSITY = 0.50
+export PLACE_DENSITY = 0.55
 # One site of padding on each side of every cell. Without it the merge's
 # logic, the readers' queues and the repair buffers packed the bottom of the
 # middle gap and the corridor under it to over 90%, and detailed routing
