@@ -2986,10 +2986,11 @@ module revati_rdo_tb;
 
   // One awaited trailer after the slot of its frame, with the header after it late from then on
   // Header F leaves at start + 4 slots with no trailer, and frames F+1 to F+late-1 are skipped. The trailer of F leaves at
-  // trailer_fine in the slot of frame F+late, whose header follows at fine time 200 with its trailer one cycle later.
+  // trailer_fine in the slot of frame F+late, whose header follows at header_fine with its trailer one cycle later.
+  // The case checks frames F to F+frames-1, so frames = late + 2 takes in the frame after the late header.
   // Counted is what each frame's trailer adds to the upstream count, or -1 for a frame that sends no trailer.
-  task automatic late_trailer_case(string name, int start, int late, int trailer_fine, int hits[3][4], int planned[3],
-                                   int delivered[3], int counted[3], inout int serial, output int next_start);
+  task automatic late_trailer_case(string name, int start, int late, int trailer_fine, int header_fine, int frames, int hits[3][4],
+                                   int planned[3], int delivered[3], int counted[3], inout int serial, output int next_start);
     int frame;
     int late_frame;
     int trailer_out;
@@ -3004,37 +3005,37 @@ module revati_rdo_tb;
     // Check that the case starts at a slot boundary with the bins of its frames empty
     if (fine_at(start) != 0)
       fail($sformatf("bench: %s starts at fine time %0d", name, fine_at(start)));
-    for (int index = 0; index <= late; index++)
+    for (int index = 0; index < frames; index++)
       for (int quadrant = 0; quadrant < 4; quadrant++)
         if (bin_count[bin_slot(quadrant, frame + index)] != 0 || bin_full[bin_slot(quadrant, frame + index)] != 0)
           fail($sformatf("bench: %s starts with words in the bin of frame %0d, quadrant %0d", name, (frame + index) & 16'hffff,
                          quadrant));
 
     // Offer the hits of each frame, each in a window of its own
-    for (int index = 0; index <= late; index++)
+    for (int index = 0; index < frames; index++)
       offer_counts(start + index * SLOT + 10, hits[index], serial);
 
     // Send header F on time with no trailer, skip the frames before the late one, and send trailer F in its slot
     trailer_out = start + (4 + late) * SLOT + trailer_fine;
-    header_out = start + (4 + late) * SLOT + 200;
+    header_out = start + (4 + late) * SLOT + header_fine;
     override_no_trailer[frame] = 1'b1;
     for (int index = 1; index < late; index++)
       override_skip[(frame + index) & 16'hffff] = 1'b1;
     chain_schedule[trailer_out - CHAIN_LATENCY] = {TRAILER, 16'h0, 16'(frame)};
 
-    // Delay the late header to fine time 200 with its trailer right after it; every later frame stays as late
-    override_delay[late_frame] = 200;
+    // Delay the late header with its trailer right after it; every later frame stays as late
+    override_delay[late_frame] = header_fine;
     override_words[late_frame] = 0;
     override_count[late_frame] = 0;
     $display("INFO trailer of frame %0d due at cycle %0d, header %0d at cycle %0d", frame, trailer_out - origin_edge, late_frame,
              header_out - origin_edge);
-    wait_until(header_out + 80);
+    wait_until(header_out + (frames - late - 1) * SLOT + 80);
 
     // Check the words of each frame, delivered and counted
     planned_total = 0;
     delivered_total = 0;
     counted_total = 0;
-    for (int index = 0; index <= late; index++) begin
+    for (int index = 0; index < frames; index++) begin
       int number;
       int sent;
       int dropped;
@@ -3069,12 +3070,13 @@ module revati_rdo_tb;
       fail($sformatf("%s: %0d words delivered and %0d counted, but %0d were taken", name, delivered_total, counted_total,
                      planned_total));
     $display("INFO late trailer, %s, checked, %0d errors so far", name, error_count);
-    next_start = header_out + SLOT;
+    next_start = header_out + (frames - late) * SLOT;
   endtask
 
   // Awaited trailers after the slot of their frame
   // They run on the upstream that is already locked, from first_edge, a cycle some way ahead in which a header leaves
-  // chain_out. Each case ends on a late header that moves the slot phase, and the next starts one slot after it.
+  // chain_out. Each case ends on a late header that moves the slot phase, and the next starts in the slot after the last
+  // frame that it checks.
   task automatic check_late_trailer(int first_edge, int serial);
     int start;
     int hits[3][4];
@@ -3091,7 +3093,7 @@ module revati_rdo_tb;
     planned = '{11, 22, 0};
     delivered = '{0, 22, 0};
     counted = '{11, 0, 0};
-    late_trailer_case("one slot late", start, 1, 88, hits, planned, delivered, counted, serial, start);
+    late_trailer_case("one slot late", start, 1, 88, 200, 2, hits, planned, delivered, counted, serial, start);
 
     // Trailer one slot late, with 70 hits of F+1 on quadrant 0, 6 of them dropped at the full bin
     // The full-bin drops of F+1 are counted in trailer F+1, not in the late trailer F.
@@ -3099,7 +3101,7 @@ module revati_rdo_tb;
     planned = '{11, 70, 0};
     delivered = '{0, 64, 0};
     counted = '{11, 6, 0};
-    late_trailer_case("full bin behind it", start, 1, 90, hits, planned, delivered, counted, serial, start);
+    late_trailer_case("full bin behind it", start, 1, 90, 200, 2, hits, planned, delivered, counted, serial, start);
 
     // Trailer two slots late, across skipped frame F+1, with 11, 22 and 33 words for F to F+2
     // Header F+2 empties the bin of F+1, so its 22 words are counted in trailer F+2.
@@ -3107,7 +3109,16 @@ module revati_rdo_tb;
     planned = '{11, 22, 33};
     delivered = '{0, 0, 33};
     counted = '{11, -1, 22};
-    late_trailer_case("skipped frame behind it", start, 2, 90, hits, planned, delivered, counted, serial, start);
+    late_trailer_case("skipped frame behind it", start, 2, 90, 200, 3, hits, planned, delivered, counted, serial, start);
+
+    // Trailer one slot late, then header F+1 at fine time 255, with 22 words for F+1 and 33 for F+2
+    // The bin of F+2 closes three cycles before that header, and no bin closes in the slot that the header restarts.
+    // The 33 words of F+2 are therefore sent in frame F+2, and neither trailer F+1 nor trailer F+2 counts them.
+    hits = '{'{3, 3, 3, 2}, '{6, 6, 5, 5}, '{9, 8, 8, 8}};
+    planned = '{11, 22, 33};
+    delivered = '{0, 22, 33};
+    counted = '{11, 0, 0};
+    late_trailer_case("header at the last fine time", start, 1, 90, 255, 3, hits, planned, delivered, counted, serial, start);
 
     // Let the frames after the last late header pass
     wait_until(start + SLOT + 60);
