@@ -219,7 +219,9 @@ utilization and floorplan checks.
        partition's ``hit_word`` pins, 112.8 um in from the partition's left
        edge, which gives a left end block of 151.9 um and gaps of 225.9 um.
        The input, bypass and delay registers have since moved to the middle
-       gap with the merge.
+       gap with the merge, and SRAMs 1 and 2 have moved 40 um apart, within
+       the plan's allowance of about 40 um, which gives gaps of 185.9, 305.9
+       and 185.9 um (run record r25).
      - Per-region utilization of the placed top (run records r11 and r13)
    * - R15
      - ``addr0[1:0]`` and ``addr1[8:7]`` are on the ``din0`` edge, and
@@ -331,6 +333,6 @@ utilization and floorplan checks.
      - No change. The port paths use repeated wire on met3 to met5, and the
        routed port slack is measured. Should it fall under 0.3 ns, the input
        registers are held at the gap's left edge and the output registers
-       at its right edge.
+       at its right edge. The gap is 305.9 um wide since r25.
      - Sign-off ``slack`` and ``ports`` at ss with extracted parasitics, and
        the port paths' slack on the routed top (run record r13)

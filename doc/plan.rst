@@ -190,9 +190,10 @@ rows from the top edge down are:
        partitions' input and output wiring, repeaters
    * - SRAM row
      - 416.5 um
-     - Four SRAMs in MX, each 112.8 um in from its partition's left edge,
-       with the writers, readers, merge and chain registers in the gaps and
-       end blocks between them
+     - Four SRAMs in MX, the outer two 112.8 um in from their partitions'
+       left edges and the inner two 40 um farther out, with the writers,
+       readers, merge and chain registers in the gaps and end blocks between
+       them
    * - Chain corridor
      - 88.0 um
      - Each reader's capture register at its SRAM's ``dout1`` pins, the
@@ -202,8 +203,14 @@ The SRAMs are mirrored about x so that port 0 faces the partition and port
 1's data pins face the corridor. Each SRAM sits under its partition with its
 ``din0`` pins right below the partition's ``hit_word`` pins, bit for bit on
 average, so the write data runs straight down the write strip. The same
-offset for all four leaves three gaps of 225.9 um, a left end block of 151.9
-um and a right end block of 113.1 um.
+offset for all four would leave three gaps of 225.9 um. SRAMs 1 and 2 then
+move 40 um apart, away from the middle gap, which gives gaps of 185.9, 305.9
+and 185.9 um, a left end block of 151.9 um and a right end block of 113.1 um.
+The middle gap holds the merge and the chain's registers and is the only
+crowded one. At 225.9 um its mouth, where the corridor's buses turn up into
+it, overflowed at global route once the merge had grown by 441 cells (run
+record r25). The ``din0`` pins of SRAMs 1 and 2 then sit 40 um off their
+partitions' ``hit_word`` pins, a short jog in the write strip.
 
 .. list-table:: Regions of the SRAM row
    :header-rows: 1
@@ -216,14 +223,14 @@ um and a right end block of 113.1 um.
      - 151.9 um
      - Ring input registers, repeaters of the chain and bypass inputs
    * - Gap 0
-     - 225.9 um
+     - 185.9 um
      - Reader 0, writer 1, quadrant 1's masks
    * - Gap 1, the middle
-     - 225.9 um
+     - 305.9 um
      - The merge and its select, the timebase, the chain and bypass input
        registers, the bypass delay, the chain and bypass output registers
    * - Gap 2
-     - 225.9 um
+     - 185.9 um
      - Reader 2, writer 3, quadrant 3's masks
    * - Right end block
      - 113.1 um
@@ -231,7 +238,7 @@ um and a right end block of 113.1 um.
 
 Only the middle gap's contents are held in place. After the first global
 placement, the flip-flops of the merge, the timebase and the chain's input,
-delay and output registers (451 in all) are moved into the middle gap in
+delay and output registers (536 in all) are moved into the middle gap in
 their placed order, legalized and fixed, and the rest of the logic is placed
 again around them. The other gaps are not fenced, and the per-region
 utilization report shows where the cells went. The placer draws the writers

@@ -31,7 +31,13 @@ export SCAN_EXCLUDE_RESET_SYNCHRONIZERS = 1
 # The plan check scales the floorplan's cells by the partition's measured
 # growth to routing, until the top has a routed figure of its own
 export CELL_AREA_GROWTH = 1.25
-FLOORPLAN_SETTINGS = CLOCK_PORT TAP_CELL TAP_DISTANCE PLACE_SITE SCAN_EXCLUDE SCAN_ENABLE_PORT
+# Width added to the middle gap, taken in halves from the gaps beside it. At
+# 225.9 um the gap's mouth overflowed 589 to 754 times at global route once
+# the late-trailer mend had grown the merge by 441 cells; at 305.9 um it
+# routed globally with none (runs/r25).
+export MIDDLE_GAP_WIDENING = 80
+FLOORPLAN_SETTINGS = CLOCK_PORT TAP_CELL TAP_DISTANCE PLACE_SITE SCAN_EXCLUDE SCAN_ENABLE_PORT \
+  MIDDLE_GAP_WIDENING
 
 # Routing views of the partitions and SRAMs, whose met4 obstructions become
 # routing blockages of the top, so that met5 stays open over them

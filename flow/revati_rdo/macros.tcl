@@ -15,7 +15,9 @@ foreach partition $partitions {
 # port 0 faces the write strip and port 1's data pins face the corridor
 # Every SRAM then sits the same distance in from its partition's left edge,
 # which leaves the left end block wider than the right one for the chain
-# and ring input registers.
+# and ring input registers. The two SRAMs beside the middle gap then move
+# apart by the level's widening, half each, from the outer gaps, which hold
+# little logic.
 proc pin_centre_x { master pattern } {
   set sum 0.0
   set count 0
@@ -38,10 +40,20 @@ if { $sram_offset < 0 || $sram_offset + $sram_width > $partition_width + $channe
   utl::error FLW 58 "The SRAMs would sit [microns $sram_offset] um in from their partitions"
 }
 puts [format "macros: SRAMs %.3f um in from their partitions' left edges" [microns $sram_offset]]
+set widening [expr { round($::env(MIDDLE_GAP_WIDENING) / 2.0 * $dbu / $manufacturing_grid) \
+  * $manufacturing_grid }]
+set middle_index [expr { [llength $srams] / 2 }]
 set index 0
 foreach sram $srams {
   $sram setOrient MX
-  $sram setLocation [expr { $partition_left + $index * $partition_pitch + $sram_offset }] $sram_bottom
+  set shift 0
+  if { $index == $middle_index - 1 } {
+    set shift [expr { -$widening }]
+  } elseif { $index == $middle_index } {
+    set shift $widening
+  }
+  $sram setLocation [expr { $partition_left + $index * $partition_pitch + $sram_offset + $shift }] \
+    $sram_bottom
   $sram setPlacementStatus FIRM
   incr index
 }
