@@ -18,21 +18,26 @@ The specification is in `doc/` (start with `doc/interface.rst` and `doc/plan.rst
 
 ## Status
 
-The design is **not signed off**, and release 1.0 is not yet marked. The figures below come from r23, one
-`make signoff` at commit c3118c6 with both levels built, signed off and checked in one clone, and from r24,
-the same clone at 6ca0696, which rebuilt the top's routed repair stage and everything after it. A row
-names its run. A figure marked *estimate* rests on the SRAM's typical-only timing view, which the kit gives
-for every corner (derated by 10% each way). The partition signs off. On the top of r24 every sign-off check
-passes, drc, lvs, antenna, routing, ir, clocks, setup and hold among them, except electrical (73 pins over
-the slew limit at ss) and the die area and burst goals, which are open after three attempts and by the bin
-size. r24's verdict read FAIL only because of a pending row for the output path that r23 missed and r24
-meets, since removed. These items, with their causes, are in `signoff/pending`, and the run record gives
-the details.
+The design is **not signed off**, and release 1.0 is not yet marked. The layout figures below come from
+r23, one `make signoff` at commit c3118c6 with both levels built, signed off and checked in one clone, and
+from r24, the same clone at 6ca0696, which rebuilt the top's routed repair stage and everything after it.
+Both carry the RTL before b5d8d75, the mend of the late awaited trailer. Builds of the top with that mend
+on r23's floorplan stopped at global route, where the added merge logic overflows the mouth of the middle
+gap (589 to 754 overflows against 102 in r23, [r25](runs/r25_late_trailer_mend_global_route.rst)). With
+the middle gap 80 um wider, as now committed, the top routes globally with no overflow in a scratch build,
+but no full build of the current commit has run, so no signed-off layout of the current RTL exists yet. The bench,
+mutant and coverage figures are those of the current RTL. A row names its run. A figure marked *estimate*
+rests on the SRAM's typical-only timing view, which the kit gives for every corner (derated by 10% each
+way). The partition signs off. On the top of r24 every sign-off check passes, drc, lvs, antenna, routing, ir,
+clocks, setup and hold among them, except electrical (73 pins over the slew limit at ss) and the die area
+and burst goals, which are open after three attempts and by the bin size. These items, with their causes,
+are in `signoff/pending`, and the run records give the details. No ECO script or patch is kept: r23 to r25
+are new layout runs.
 
 | Target (specification) | Limit | Measured | Source | Status |
 |---|---|---|---|---|
 | Sign-off, partition `rdo_quadrant` | SIGNOFF PASS | SIGNOFF PASS, 27 checks (setup +0.427 ns, hold +0.079 ns), the same figures as in r17 to r22, and `signoff run --release` PASS with 28 checks on the same databases | `make signoff`, [r23](runs/r23_reset_mends_full_run.rst) | closed |
-| Sign-off, top `revati_rdo` | SIGNOFF PASS | r24: 27 checks pass with the stale output row removed; open electrical (73 slew pins in `func` and `shift` at ss, worst 0.696 ns) and goals (die area, burst). r23: FAIL on one output path (-0.096 ns) and 75 slew pins | `make signoff`, [r23, r24](runs/r23_reset_mends_full_run.rst) | open |
+| Sign-off, top `revati_rdo` | SIGNOFF PASS | RTL before b5d8d75, r24: 27 checks pass; open electrical (73 slew pins in `func` and `shift` at ss, worst 0.696 ns) and goals (die area, burst). Current RTL: no routed layout yet (global route clean with the widened middle gap, in scratch) | `make signoff`, [r23, r24](runs/r23_reset_mends_full_run.rst), [r25](runs/r25_late_trailer_mend_global_route.rst) | open |
 | Setup at ss, 1.60 V, 100 C, 5% OCV, 13.333 ns | slack >= 0 | partition +0.427 ns; top *estimate* +0.268 ns on internal paths and +0.030 ns on output `byp_out_data[25]` (r24; r23: -0.096 ns there), extracted | sign-off, [r23, r24](runs/r23_reset_mends_full_run.rst) | met in the partition; top met as an *estimate* |
 | Hold at the fast corner | slack >= 0 | partition +0.079 ns; top *estimate* +0.102 ns (r24) | sign-off, [r23, r24](runs/r23_reset_mends_full_run.rst) | met in the partition; top met as an *estimate* |
 | Flat timing through both levels | slack >= 0 | *estimate*: `func` setup +0.108 ns at ss (`byp_out_data[25]`), hold +0.086 ns at ff; `shift` +7.613 and +0.086 ns. SRAM read path from `dout1` (changes after the falling edge of `clk1`, registered at the next rising edge) on its own: setup +5.420 ns at ss, hold +6.589 ns | `scripts/own_flat_timing.tcl`, [r23](runs/r23_reset_mends_full_run.rst) | met as an *estimate* |
@@ -41,7 +46,7 @@ the details.
 | First local word after the upstream trailer | 5 cycles | 4 (2 without bypass) | bench | closed |
 | Burst of 32 x FIFO_DEPTH hits into one quadrant, accepted hits that do not leave on `chain_out` (counted drops included) | 0 | 64 of 128 at FIFO_DEPTH 4: a bin holds 64 words, so the hits after the 64th are dropped at the full bin and counted in the trailer. Every FIFO_DEPTH from 4 to 12 gives at least 128 hits | bench `+test=burst` (commit 08691dd), [r23](runs/r23_reset_mends_full_run.rst) | open: a miss set by the bin size |
 | Clock insertion, flop and SRAM pins, both levels | 6.0 ns | routed, flat: `clk` 4.829 ns at ss and 1.771 ns at ff, `ring_clk` 4.871 ns and 1.832 ns, over 23,590 `clk` and 301 `ring_clk` flip-flop and SRAM clock pins | `scripts/own_flat_timing.tcl`, [r23](runs/r23_reset_mends_full_run.rst) | met |
-| Clock skew, whole domain | 0.7 ns | routed, flat: `clk` 0.801 ns at ss and 0.285 ns at ff (earliest `u_bin_ram3.write_data[20]`, latest partition flip-flops); `ring_clk` 0.275 ns and 0.112 ns. Top registers alone: 0.769 ns at ss, latest the `byp_out` registers. r18 read 0.451 ns flat | `scripts/own_flat_timing.tcl`, `scripts/own_targets.tcl`, [r23](runs/r23_reset_mends_full_run.rst) | open at ss |
+| Clock skew, whole domain | 0.7 ns | routed, flat: `clk` 0.801 ns at ss and 0.285 ns at ff (earliest `u_bin_ram3.write_data[20]`, latest partition flip-flops); `ring_clk` 0.275 ns and 0.112 ns. Top registers alone: 0.769 ns at ss, latest the `byp_out` registers. r18 read 0.451 ns flat. The routed balance that r23 and r24 skipped runs again from f484177, untried in a full build: in scratch on r24's routed top it left the top's registers at 4.55 to 4.80 ns | `scripts/own_flat_timing.tcl`, `scripts/own_targets.tcl`, [r23](runs/r23_reset_mends_full_run.rst) | open at ss |
 | Hold buffers | under 8% of cell area | partition 2.0%; top 0.62%, flat 1.82% | `scripts/own_targets.tcl`, [r23](runs/r23_reset_mends_full_run.rst) | met |
 | Utilization, partitions | 50% | 49.9%, 262,975 um2 of cells and taps on 526,724 um2 of rows | `scripts/own_targets.tcl`, [r23](runs/r23_reset_mends_full_run.rst) | closed |
 | Utilization, top's free area | 45% | 19.6% of the free rows, with the middle gap at 61.7%. At most about 47% with strips of zero height at 3 to 1 (`doc/plan.rst`, Main sizes) | `scripts/own_targets.tcl`, [r23](runs/r23_reset_mends_full_run.rst) | open after three attempts (r11 to r13) |
@@ -51,12 +56,12 @@ the details.
 | Partition cells (estimate 16,000) | FIFO_DEPTH 4 to 12 | 16,531 at FIFO_DEPTH 4 | synthesis ([r01](runs/r01_fifo_depth.rst)) | set |
 | Top's own cells (estimate 14,000) | | 12,584 at synthesis | sign-off size, [r23](runs/r23_reset_mends_full_run.rst) | recorded |
 | Outline, about 3 to 1 | 3 to 1 | 3,674.9 x 1,229.4 um, 2.99 to 1 | `scripts/own_targets.tcl`, [r23](runs/r23_reset_mends_full_run.rst) | met |
-| Top global route | no overflow | 102 overflows at global route (r22: none); the first detailed route converged in 15 passes and the routed repair rounds routed clean | [r23](runs/r23_reset_mends_full_run.rst) | missed at global route, routed clean |
+| Top global route | no overflow | r23: 102 overflows at global route (r22: none), then routed clean. With b5d8d75 on r23's floorplan: 589 to 754 overflows at the mouth of the middle gap, and the build stops (GRT-0228). With the middle gap widened to 305.9 um: no overflow (scratch build at 9b2188e) | [r23](runs/r23_reset_mends_full_run.rst), [r25](runs/r25_late_trailer_mend_global_route.rst) | met in a scratch build, full build to come |
 | Scan shift, partition | every chain flushes | 8 chains of 677 to 678 flops flush intact | `scripts/own_scan_sim.py rdo_quadrant`, [r23](runs/r23_reset_mends_full_run.rst) | closed |
 | Scan shift, top | every chain flushes | 37 chains (32 partition chains through the top, 4 `clk` chains of 472 or 473, the `ring_clk` chain of 295) flush intact | `scripts/own_scan_sim.py revati_rdo`, [r23](runs/r23_reset_mends_full_run.rst) | met |
 | Four-state simulation | no unknown control output after reset | 0 unknown samples of 4,752 | `scripts/own_xprop.py` in CI | closed |
-| Mutants | 26 of 30, 14 of 20 | top 28/30 and 20/20 (survivors 6 and 26; 13 proved equivalent by sign-off); partition 29/30 and 20/20 with its own-port bench (survivor 15) | `signoff` mutants, [r23](runs/r23_reset_mends_full_run.rst) | met, survivors listed |
-| Coverage | 90% lines and branches | top 99.6% and 98.0%; partition 100% and 100% | `signoff` coverage, [r23](runs/r23_reset_mends_full_run.rst) | closed |
+| Mutants | 26 of 30, 14 of 20 | top 27/30 and 20/20 (survivors 6, 13 and 26); partition 29/30 and 20/20 with its own-port bench (survivor 15) | `signoff` mutants in CI at 4d6c7de, run locally | met, survivors listed |
+| Coverage | 90% lines and branches | top 99.6% and 98.2%; partition 100% and 100% | `signoff` coverage in CI at 4d6c7de, run locally | closed |
 | Hand-off views | every view built and read back | `make handoff_views` and `handoff_check` (10 items) pass on the databases of r23; the text views in `views/` are from r23, on which the top is not signed off | `make handoff_check`, [r23](runs/r23_reset_mends_full_run.rst) | built from a database that is not signed off |
 
 Two limits of the requirements stay missed after three well-founded attempts on the outline (r11, r12 and
@@ -75,9 +80,12 @@ the first cycle after it. It catches partition mutants 3 and 98 (`active` stuck 
 hides them. Note that sign-off counts an extra bench for coverage and mutants but not at a release, where
 the partition's figures are those of the top-level bench alone (28 of 30 and 19 of 20).
 
-Three mutants survive, partition 15 and top 6 and 26. No input that the specification allows tells
-them from the design, so they stay listed as survivors and are not excluded. Sign-off now proves top
-mutant 13 equivalent and draws another in its place; the reasoning below is kept for it.
+Four mutants survive, partition 15 and top 6, 13 and 26. No input that the specification allows tells
+them from the design, so they stay listed as survivors and are not excluded. Sign-off proved top mutant
+13 equivalent at 3f22b72, on the same RTL, and left its proof undecided at 4d6c7de (ABC's conflict limit
+of 500), so it counts as a survivor there. The late-trailer mend drew control mutant 101 (the count of a
+closing bin moved also in the cycle of a late header at fine time 254), which the bench caught from
+9b2188e on.
 
 Top mutant 13 takes the reset off `active` in quadrant 0, so that `active` is 1 from the first edge of
 `clk` on and stays 1 through every later reset. `active` is read only by the ready term of the quadrant's
