@@ -497,3 +497,23 @@ first column. Slack figures are in ns at the slow corner for setup and the fast 
      - 102 (top)
      - 0 (top)
      - top 204,020
+   * - r25_late_trailer_mend_global_route.rst
+     - 3f22b72 and 034be82 (make signoff in one clone; the partition's build copied from r23's)
+     - rdo_quadrant, revati_rdo
+     - partition: sign-off PASS and own checks pass; top: stopped at global route twice (GRT-0228 in the incremental route after the repair), at placement density 0.55 and 0.50
+     - top -5.473 and -2.613 (global routes, before repair)
+     -
+     -
+     - 589 and 691 (top)
+     - not routed
+     - partition 254,170; top 100,046 at synthesis (r23: 94,732)
+   * - r25_late_trailer_mend_global_route.rst (scratch builds)
+     - 034be82 with the new flip-flops left to the placer, and with the clock tree script of ce9caae; and 034be82 with the RTL of ce9caae (control)
+     - revati_rdo
+     - global route
+     -
+     -
+     -
+     - 731, 754; 72 (control)
+     - not routed
+     -
