@@ -166,7 +166,11 @@ export ANTENNA_BUFFER_RATIO = 2000
 # violations; with none it put 1,061, routed clean and left 54 nets of 329,
 # and a second round left 29 (runs/r13).
 export ANTENNA_RATIO_MARGIN = 0
-export DETAIL_ROUTE_ITERATIONS = 64
+# The router's passes end at 30, and the retry then routes the nets of the
+# violations left from scratch. On the widened middle gap the first route
+# stood at 3 violations after 28 passes and at 1 from pass 43 on, while each
+# third pass (stubborn tiles) grew from 15 to over 25 minutes (runs/r28).
+export DETAIL_ROUTE_ITERATIONS = 30
 export ANTENNA_ROUTE_ROUNDS = 3
 # Each routed repair round repairs either the antennas that the last route
 # left or, with none left, timing, so rounds come in pairs. In r24 two of the
