@@ -517,3 +517,13 @@ first column. Slack figures are in ns at the slow corner for setup and the fast 
      - 731, 754; 72 (control)
      - not routed
      -
+   * - r28_widened_gap_first_build.rst
+     - 9fd15ae, then bbb7bae from global route (make signoff in one clone; the partition's build copied from r23's)
+     - rdo_quadrant, revati_rdo
+     - partition: sign-off PASS and own checks pass; top: first detailed route stopped by hand in pass 60 at 1 violation, then again from global route with 30 passes and two retries, which left 4 shorts at one cell's inputs (FLW 63)
+     - top -0.091 (global routes, estimate)
+     - top -0.439
+     - top -0.037
+     - 0 (top)
+     - top 1 after 43 to 59 passes; 3 after 30 passes, 4 after the retries
+     - top 100,046 at synthesis

@@ -24,20 +24,23 @@ from r24, the same clone at 6ca0696, which rebuilt the top's routed repair stage
 Both carry the RTL before b5d8d75, the mend of the late awaited trailer. Builds of the top with that mend
 on r23's floorplan stopped at global route, where the added merge logic overflows the mouth of the middle
 gap (589 to 754 overflows against 102 in r23, [r25](runs/r25_late_trailer_mend_global_route.rst)). With
-the middle gap 80 um wider, as now committed, the top routes globally with no overflow in a scratch build,
-but no full build of the current commit has run, so no signed-off layout of the current RTL exists yet. The bench,
+the middle gap 80 um wider, as now committed, the first full build of the current RTL (r28) placed the top,
+built its tree and routed globally with no overflow, and its first detailed route stalled on one violation
+for 17 passes. With the router's passes ended at 30, the retry that routes the violating nets afresh left
+the same shorts at the inputs of one `o21ai_0` in the chain corridor (4 violations), so the route stage stopped
+([r28](runs/r28_widened_gap_first_build.rst)). No routed or signed-off layout of the current RTL exists yet. The bench,
 mutant and coverage figures are those of the current RTL. A row names its run. A figure marked *estimate*
 rests on the SRAM's typical-only timing view, which the kit gives for every corner (derated by 10% each
 way). The partition signs off. On the top of r24 every sign-off check passes, drc, lvs, antenna, routing, ir,
 clocks, setup and hold among them, except electrical (73 pins over the slew limit at ss) and the die area
 and burst goals, which are open after three attempts and by the bin size. These items, with their causes,
-are in `signoff/pending`, and the run records give the details. No ECO script or patch is kept: r23 to r25
+are in `signoff/pending`, and the run records give the details. No ECO script or patch is kept: r23 to r28
 are new layout runs.
 
 | Target (specification) | Limit | Measured | Source | Status |
 |---|---|---|---|---|
 | Sign-off, partition `rdo_quadrant` | SIGNOFF PASS | SIGNOFF PASS, 27 checks (setup +0.427 ns, hold +0.079 ns), the same figures as in r17 to r22, and `signoff run --release` PASS with 28 checks on the same databases | `make signoff`, [r23](runs/r23_reset_mends_full_run.rst) | closed |
-| Sign-off, top `revati_rdo` | SIGNOFF PASS | RTL before b5d8d75, r24: 27 checks pass; open electrical (73 slew pins in `func` and `shift` at ss, worst 0.696 ns) and goals (die area, burst). Current RTL: no routed layout yet (global route clean with the widened middle gap, in scratch) | `make signoff`, [r23, r24](runs/r23_reset_mends_full_run.rst), [r25](runs/r25_late_trailer_mend_global_route.rst) | open |
+| Sign-off, top `revati_rdo` | SIGNOFF PASS | RTL before b5d8d75, r24: 27 checks pass; open electrical (73 slew pins in `func` and `shift` at ss, worst 0.696 ns) and goals (die area, burst). Current RTL: no routed layout yet (r28: global route clean with the widened middle gap, detailed route stopped on four shorts at one cell's inputs) | `make signoff`, [r23, r24](runs/r23_reset_mends_full_run.rst), [r25](runs/r25_late_trailer_mend_global_route.rst), [r28](runs/r28_widened_gap_first_build.rst) | open |
 | Setup at ss, 1.60 V, 100 C, 5% OCV, 13.333 ns | slack >= 0 | partition +0.427 ns; top *estimate* +0.268 ns on internal paths and +0.030 ns on output `byp_out_data[25]` (r24; r23: -0.096 ns there), extracted | sign-off, [r23, r24](runs/r23_reset_mends_full_run.rst) | met in the partition; top met as an *estimate* |
 | Hold at the fast corner | slack >= 0 | partition +0.079 ns; top *estimate* +0.102 ns (r24) | sign-off, [r23, r24](runs/r23_reset_mends_full_run.rst) | met in the partition; top met as an *estimate* |
 | Flat timing through both levels | slack >= 0 | *estimate*: `func` setup +0.108 ns at ss (`byp_out_data[25]`), hold +0.086 ns at ff; `shift` +7.613 and +0.086 ns. SRAM read path from `dout1` (changes after the falling edge of `clk1`, registered at the next rising edge) on its own: setup +5.420 ns at ss, hold +6.589 ns | `scripts/own_flat_timing.tcl`, [r23](runs/r23_reset_mends_full_run.rst) | met as an *estimate* |
@@ -56,7 +59,7 @@ are new layout runs.
 | Partition cells (estimate 16,000) | FIFO_DEPTH 4 to 12 | 16,531 at FIFO_DEPTH 4 | synthesis ([r01](runs/r01_fifo_depth.rst)) | set |
 | Top's own cells (estimate 14,000) | | 12,584 at synthesis | sign-off size, [r23](runs/r23_reset_mends_full_run.rst) | recorded |
 | Outline, about 3 to 1 | 3 to 1 | 3,674.9 x 1,229.4 um, 2.99 to 1 | `scripts/own_targets.tcl`, [r23](runs/r23_reset_mends_full_run.rst) | met |
-| Top global route | no overflow | r23: 102 overflows at global route (r22: none), then routed clean. With b5d8d75 on r23's floorplan: 589 to 754 overflows at the mouth of the middle gap, and the build stops (GRT-0228). With the middle gap widened to 305.9 um: no overflow (scratch build at 9b2188e) | [r23](runs/r23_reset_mends_full_run.rst), [r25](runs/r25_late_trailer_mend_global_route.rst) | met in a scratch build, full build to come |
+| Top global route | no overflow | r23: 102 overflows at global route (r22: none), then routed clean. With b5d8d75 on r23's floorplan: 589 to 754 overflows at the mouth of the middle gap, and the build stops (GRT-0228). With the middle gap widened to 305.9 um: no overflow, 1,861,074 um (r28, `make signoff` at 9fd15ae and bbb7bae) | [r23](runs/r23_reset_mends_full_run.rst), [r25](runs/r25_late_trailer_mend_global_route.rst), [r28](runs/r28_widened_gap_first_build.rst) | met |
 | Scan shift, partition | every chain flushes | 8 chains of 677 to 678 flops flush intact | `scripts/own_scan_sim.py rdo_quadrant`, [r23](runs/r23_reset_mends_full_run.rst) | closed |
 | Scan shift, top | every chain flushes | 37 chains (32 partition chains through the top, 4 `clk` chains of 472 or 473, the `ring_clk` chain of 295) flush intact | `scripts/own_scan_sim.py revati_rdo`, [r23](runs/r23_reset_mends_full_run.rst) | met |
 | Four-state simulation | no unknown control output after reset | 0 unknown samples of 4,752 | `scripts/own_xprop.py` in CI | closed |
